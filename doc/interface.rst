@@ -1,0 +1,600 @@
+Pipit-AGC interface specification
+=================================
+
+This document gives everything that is seen at the ports and in the ring
+registers of ``pipit_agc``, in enough detail to verify the block from it.
+Cycle numbers count rising edges of ``clk``: a beat is presented in cycle 0
+when ``din_valid`` is high at the edge that ends cycle 0, and an output is in
+cycle ``n`` when it is high at the ``n``-th edge after that one.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south, west end
+     - core clock, 1.0625 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south, west end
+     - core reset, active low
+   * - ``din_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - a beat is on ``din_data``
+   * - ``din_data``
+     - in
+     - 256
+     - ``clk``
+     - west
+     - antenna ``a``: I in bits ``32a+15:32a``, Q in ``32a+31:32a+16``
+   * - ``sym_strobe``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - with ``din_valid``: this beat is body sample 0 of a symbol
+   * - ``dout_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - a compensated beat is on ``dout_data``
+   * - ``dout_data``
+     - out
+     - 256
+     - ``clk``
+     - east
+     - compensated beat, same layout as ``din_data``
+   * - ``gcmd_valid``
+     - out
+     - 1
+     - ``clk``
+     - south, west end
+     - one gain command on ``gcmd_data`` (one cycle each)
+   * - ``gcmd_data``
+     - out
+     - 32
+     - ``clk``
+     - south, west end
+     - gain command
+   * - ``exp_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - an exponent beat is on ``exp_data``
+   * - ``exp_last``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - the last beat (137th) of a table
+   * - ``exp_data``
+     - out
+     - 64
+     - ``clk``
+     - east
+     - exponent beat
+   * - ``exp_ready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - the consumer takes the beat
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - west
+     - ring clock, 100 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - ring reset, active low
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - west
+     - a ring word is on ``ring_in_data``
+   * - ``ring_in_data``
+     - in
+     - 32
+     - ``ring_clk``
+     - west
+     - ring word
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - east
+     - a ring word is on ``ring_out_data``
+   * - ``ring_out_data``
+     - out
+     - 32
+     - ``ring_clk``
+     - east
+     - ring word
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``, ``ring_clk``
+     - north
+     - scan shift enable, also the clock gates' test enable
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - north
+     - test mode: resets come straight from the pins
+   * - ``scan_in``
+     - in
+     - 17
+     - ``clk``, ``ring_clk``
+     - north
+     - chains 0 to 7 top ``clk``, 8 to 15 partition, 16 ``ring_clk``
+   * - ``scan_out``
+     - out
+     - 17
+     - ``clk``, ``ring_clk``
+     - north
+     - chain outputs, same order
+
+Timing at the ports (SS, 0.63 V, 100 C, ``func``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+   * - ``din_valid``, ``din_data``
+     - input delay 376 ps
+   * - ``sym_strobe``
+     - input delay 518 ps
+   * - ``dout_valid``, ``dout_data``
+     - output delay 424 ps
+   * - ``exp_valid``, ``exp_last``, ``exp_data``, ``exp_ready``
+     - 471 ps each way
+   * - ``gcmd_valid``, ``gcmd_data``
+     - output delay 518 ps
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
+       ``ring_out_data``
+     - 4.0 ns each way on ``ring_clk``
+
+Every input is driven by a BUFx4_ASAP7_75t_R and every output carries 5 fF.
+Minimum input and output delays are 0. Every port of the core domain is
+registered directly behind the pin, except ``exp_ready``, which drives the
+load enable of the exponent output registers so that a beat can be taken in
+every cycle.
+
+Sample path
+-----------
+
+Beats must be at least 8 cycles apart (122.88 Msps gives 8 or 9 cycles at
+1.0625 GHz). A beat that comes fewer than 8 cycles after the previous
+accepted beat is discarded whole: it is not forwarded, transformed or
+counted, and the sticky flag ``SPACING_ERROR`` is set. ``sym_strobe`` is only
+read together with ``din_valid``.
+
+Every accepted beat leaves on ``dout`` exactly 10 cycles later (limit 14),
+in order, compensated per antenna as the specification's compensation
+section gives, with the gain index in force at that beat's sample.
+``dout_valid`` is high for one cycle for each beat.
+
+Symbol timing
+~~~~~~~~~~~~~
+
+The block counts samples from the last strobe: the strobe beat is body sample
+0 and the count ``t`` rises by one at each accepted beat. Samples 0 to 4095
+are the body. A CP starts at the beat with ``t = 4096``, and that beat and
+the following beats up to the next strobe are CP samples, CP sample
+``c = t - 4096``. A symbol is complete at its body sample 4095 whatever
+follows. Before the first strobe after a core reset the timing is unknown:
+no command is issued and no window is transformed.
+
+A strobe that comes before body sample 4095 of the current symbol (an early
+strobe) abandons that symbol: its windows, including those still inside the
+FFT, are never added, it produces no exponent table, and the sticky flag
+``SYMBOL_ABANDONED`` is set. The strobe starts the next symbol normally. A
+missing strobe only lengthens the CP. The CP between a symbol's body sample
+4095 and the next strobe must be 128 samples or more; a shorter CP abandons
+the later symbol in the same way.
+
+The symbol count rises by one at every strobe (abandoned symbols included)
+and is 0 after a core reset, so the first symbol is number 1. It is 32 bits
+and wraps.
+
+Gain control
+------------
+
+Each antenna has a gain index from 0 (least analog gain) to 15. An attack
+lowers the index, a release raises it. The AFE control applies the same
+index changes to the analog gain, and compensation switches to the new
+factor on exactly the landing sample, so the compensated output stays
+calibrated.
+
+Gain command format
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - ``mask``
+     - antennas that take the command
+   * - 11:8
+     - ``value``
+     - step size (relative) or the new index (absolute)
+   * - 12
+     - ``raise``
+     - relative only: 0 lowers the index (attack), 1 raises it (release)
+   * - 13
+     - ``absolute``
+     - 1: set the index to ``value`` and cancel any pending step
+   * - 15:14
+     - ``cp``
+     - CP starts to pass before the landing CP: 0 the CP in progress, 1 the
+       next CP, 2 the one after
+   * - 23:16
+     - ``offset``
+     - landing sample: CP sample number ``offset`` of the landing CP
+   * - 31:24
+     -
+     - zero
+
+A relative step is clamped at both ends of the table, by the block and by the
+AFE control alike: an attack of 4 from index 3 gives index 0.
+
+Landing
+~~~~~~~
+
+A command lands on a sample of the input stream that the AFE control and the
+block both count. For each antenna with a pending step, the count of CP
+starts to go is ``cp`` when the command is issued and falls by one at each CP
+start beat (while it is above 0). The step lands on the first beat at which
+that count is 0 and the beat is CP sample ``offset``. If the next strobe
+comes first, the step lands on the strobe beat. The landing beat and every
+later beat use the new index.
+
+The landing CP is chosen from the trigger beat's ``t`` and ``MIN_LEAD``
+(at least 1): the landing sample must be at least ``MIN_LEAD`` samples after
+the trigger sample, so that it has not yet passed the analog gain stage
+when the command arrives.
+
+- In the body (``t < 4096``): ``cp = 1`` if ``4096 + offset - t >= MIN_LEAD``,
+  else ``cp = 2``.
+- In a CP (``t >= 4096``): ``cp = 0`` if ``4096 + offset - t >= MIN_LEAD``,
+  else ``cp = 1``.
+
+Detectors
+~~~~~~~~~
+
+For each enabled antenna (``ANTENNA_ENABLE``) whose step is not pending, at
+each accepted beat after the first strobe:
+
+- A sample is near-clip when ``|I|`` or ``|Q|`` is above ``ATTACK_THRESHOLD``
+  and loud when ``|I|`` or ``|Q|`` is above ``RELEASE_THRESHOLD`` (magnitudes
+  of 17 bits, so -32768 gives 32768).
+- The near-clip count adds 1 for a near-clip sample. An attack is due when
+  the count reaches ``ATTACK_COUNT`` (at least 1). Otherwise the window count
+  rises by one, and when it reaches ``ATTACK_WINDOW`` both counts restart at
+  0.
+- The quiet count restarts at 0 on a loud sample and otherwise rises by one
+  (saturating at 65535). A release is due when it reaches ``RELEASE_QUIET``,
+  no attack is due, and the antenna's blocker flag is clear.
+- An attack is issued only if the index is above 0, a release only if it is
+  below 15. A due attack or release that would not change the index issues
+  nothing and leaves the counts as they are.
+
+All antennas that attack at one beat share one attack command (``value`` is
+``ATTACK_STEP``), and all that release share one release command (``value``
+is ``RELEASE_STEP``). The attack command is in cycle 4 after the triggering
+beat and the release command in cycle 5, each only when present (limit 5).
+After a command an antenna issues nothing until its step has landed, and at
+the landing beat its near-clip, window and quiet counts restart: the landing
+sample is the first one counted.
+
+The blocker flags that the detectors use change at strobes only. At the
+strobe of symbol ``n`` they take the flags of symbol ``n - 2`` if that symbol
+was classified, else they keep their value. If the classification of symbol
+``n - 2`` ends after the strobe of symbol ``n``, the flags change when it
+ends. They are all clear after a core reset.
+
+Core reset and calibration
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset sets every index to ``RESET_INDEX``, cancels every pending
+step, and forgets what the AFE control holds. At the first strobe after a
+core reset the block sends an absolute command to all antennas (``mask``
+0xFF, ``value`` ``RESET_INDEX``) in the attack position, cycle 4, with the
+landing chosen as above from ``t = 0``. Every antenna is then pending until
+it lands. Until it lands ``dout`` is uncalibrated, and status bit
+``CALIBRATED`` is clear.
+
+Exponent port
+-------------
+
+Each classified symbol gives a table of 273 PRBs by 8 antennas, sent as 137
+beats in PRB order with ``exp_valid``, ``exp_data`` and ``exp_last`` held
+until ``exp_ready`` is high at an edge. Beat ``b`` holds PRB ``2b`` in bits
+31:0 and PRB ``2b+1`` in bits 63:32, antenna ``a`` in bits ``4a+3:4a`` of its
+half. The last beat (``exp_last``) holds PRB 272 in bits 31:0 and the
+symbol's count in bits 63:32, so the consumer can tell which symbol a table
+belongs to and whether one was lost.
+
+When ``SUM_VIEW`` is set, the table carries group sums in place of
+exponents, for bring-up and test: the 4 bits of PRB ``r`` and antenna ``a``
+are bits ``4q+3:4q`` of the sum code ``P`` of group ``r + 34``, with ``q``
+the symbol count modulo 4, so four consecutive symbols show every bit of
+every PRB sum. Classification, history and flags are unchanged by it.
+
+A table is sent from about 9,600 cycles after its symbol's body sample 4095
+(limit 12,000 with ``exp_ready`` high). If the previous table has not been
+read out when a new table is about to be written, the new table is discarded
+whole, the old one is still sent complete, and the sticky flag
+``EXP_OVERRUN`` is set.
+
+Register ring
+-------------
+
+A ring word is one transaction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:30
+     - ``op``
+     - 0 idle, 1 write, 2 read, 3 read response
+   * - 29:26
+     - ``hop``
+     - instances to pass before the target
+   * - 25:16
+     - ``address``
+     - register address
+   * - 15:0
+     - ``data``
+     - write data, or read data in a response
+
+Each instance takes a write or read whose ``hop`` is zero. A taken write
+leaves as an empty slot (``ring_out_valid`` low). A taken read leaves as a
+read response with ``hop`` 0, the same address, and the register's value. A
+write or read with ``hop`` above zero leaves with ``hop`` less one. Read
+responses, idle words and empty slots pass unchanged. A word on ``ring_in``
+in ``ring_clk`` cycle 0 is on ``ring_out`` in cycle 3. The ring never stalls.
+
+Registers
+~~~~~~~~~
+
+Configuration registers are written into shadow registers in the ring
+domain and read back from them. They reach the core only through a commit:
+a write of 1 to ``COMMIT`` bit 0 copies every shadow register into the
+core's active registers in one core cycle. ``COMMIT_PENDING`` is set from
+that write until the copy is acknowledged, and a write to any shadow
+register or to ``COMMIT`` while it is set is discarded and sets the sticky
+flag ``WRITE_DROPPED``. Active registers take their reset values at a core
+reset, and shadow registers at a ring reset. ``FFT_SCALE`` is used from the
+next strobe on, so every window of a symbol has the same scaling.
+
+Status registers are read from a snapshot of the core's status, taken in one
+core cycle and renewed continuously, so every field of a read comes from the
+same core cycle and is at most about 200 ns old.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5A61
+     - block identifier
+   * - 0x001
+     - ``COMMIT``
+     - WO
+     -
+     - bit 0 commit, bit 1 clear the core's sticky flags with this commit,
+       bit 2 clear ``WRITE_DROPPED``
+   * - 0x002
+     - ``RING_STATUS``
+     - RO
+     - 0
+     - bit 0 ``COMMIT_PENDING``, bit 1 ``WRITE_DROPPED`` (sticky), bit 2
+       ``CORE_IN_RESET``
+   * - 0x003
+     - ``CORE_STATUS``
+     - RO, snapshot
+     - 0
+     - bit 0 ``CALIBRATED``, bit 1 ``EXP_OVERRUN``, bit 2 ``SPACING_ERROR``,
+       bit 3 ``SYMBOL_ABANDONED`` (bits 1 to 3 sticky)
+   * - 0x004
+     - ``SYMBOL_COUNT``
+     - RO, snapshot
+     - 0
+     - bits 15:0 of the symbol count
+   * - 0x005
+     - ``BLOCKERS``
+     - RO, snapshot
+     - 0
+     - bits 7:0 the blocker flags in use
+   * - 0x006
+     - ``GAIN_INDEX_LOW``
+     - RO, snapshot
+     - 0xCCCC
+     - index of antenna ``a`` (0 to 3) in bits ``4a+3:4a``
+   * - 0x007
+     - ``GAIN_INDEX_HIGH``
+     - RO, snapshot
+     - 0xCCCC
+     - index of antenna ``a`` (4 to 7) in bits ``4(a-4)+3:4(a-4)``
+   * - 0x010
+     - ``ATTACK_THRESHOLD``
+     - RW
+     - 0x7000
+     - bits 15:0, compared with the 17-bit magnitude
+   * - 0x011
+     - ``RELEASE_THRESHOLD``
+     - RW
+     - 0x2000
+     - bits 15:0
+   * - 0x012
+     - ``ATTACK_COUNT``
+     - RW
+     - 4
+     - bits 15:0, 0 acts as 1
+   * - 0x013
+     - ``ATTACK_WINDOW``
+     - RW
+     - 1024
+     - bits 15:0, samples; 0 never restarts
+   * - 0x014
+     - ``RELEASE_QUIET``
+     - RW
+     - 0xFFFF
+     - bits 15:0, samples
+   * - 0x015
+     - ``STEPS``
+     - RW
+     - 0x0C12
+     - bits 3:0 ``ATTACK_STEP``, 7:4 ``RELEASE_STEP``, 11:8 ``RESET_INDEX``
+   * - 0x016
+     - ``LANDING``
+     - RW
+     - 0x0020
+     - bits 7:0 ``offset``
+   * - 0x017
+     - ``MIN_LEAD``
+     - RW
+     - 64
+     - bits 11:0, samples, 0 acts as 1
+   * - 0x018
+     - ``ANTENNA_ENABLE``
+     - RW
+     - 0x00FF
+     - bits 7:0, detector enables
+   * - 0x019
+     - ``FFT_SCALE``
+     - RW
+     - 0x03FF
+     - bit ``s-1`` halves the outputs of stage ``s``
+   * - 0x01A
+     - ``CLASSIFY``
+     - RW
+     - 0x3F34
+     - bits 3:0 ``JAM_DELTA``, 7:4 ``HIST_SHIFT``, 13:8 ``BLOCK_LEVEL``
+   * - 0x01B
+     - ``EXPONENT``
+     - RW
+     - 0x0210
+     - bits 5:0 ``EXP_BASE``, 11:8 ``JAM_BOOST``, 12 ``SUM_VIEW``
+   * - 0x020 to 0x02F
+     - ``GAIN_TABLE[i]``
+     - RW
+     - 0x0400
+     - bits 11:0, factor of index ``i`` (1024 is unity)
+
+Bits not named read as 0 and are ignored on writes. Unlisted addresses read
+as 0 and ignore writes. The whole register is 16 bits wide for the threshold
+and count registers.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - two steps on one antenna
+     - cannot happen: after a command the antenna waits until its step has
+       landed; only the absolute command after a core reset replaces a
+       pending step
+   * - attack and release on one beat
+     - both are issued, attack in cycle 4 and release in cycle 5, on
+       different antennas (an antenna never has both due)
+   * - ring write during a pending commit
+     - the write is discarded and ``WRITE_DROPPED`` is set
+   * - status read during an update
+     - returns the last complete snapshot; all its fields are from one core
+       cycle
+   * - exponent readout against the next table
+     - the old table is sent whole; the new one is discarded and
+       ``EXP_OVERRUN`` set
+   * - group-sum read-modify-write
+     - updates of one word are in slot order; the second of two updates
+       eight slots apart takes the first's result
+   * - history read-modify-write
+     - each word is read once and written once per symbol, in word order
+   * - classifier against the next symbol's sums
+     - the classifier zeroes each word after reading it and finishes before
+       the next symbol's first window leaves the FFT (CP of 128 samples or
+       more)
+   * - early strobe
+     - the current symbol is abandoned (symbol timing), the new one starts
+   * - missing strobe
+     - the CP lasts until the next strobe; pending steps wait for it
+   * - beats closer than 8 cycles
+     - the later beat is discarded and ``SPACING_ERROR`` set
+   * - ``exp_ready`` low
+     - the beat is held; tables that arrive meanwhile are discarded
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it resets
+     - The other domain
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - every core register, active registers to their reset values, the
+       gain indices, pending steps, symbol timing and count, the clear pass
+       of the group sums, history validity, the exponent table state
+     - the ring keeps running and answering; ``CORE_IN_RESET`` reads 1; a
+       pending commit completes after the core reset ends; snapshots stop
+       and the last one is kept
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - the ring pipeline (words in flight are lost), shadow registers, the
+       ring side of the commit and snapshot handshakes, ``WRITE_DROPPED``
+     - the core keeps its active registers and runs on; a commit whose copy
+       has not begun is lost
+
+Both resets are asserted asynchronously at the pin and reach their logic
+through a two-flip-flop synchronizer. While a reset is asserted, and for the
+two edges after its pin rises, the ports behind it accept nothing: beats,
+``exp_ready`` and ring words are ignored and the outputs of that domain are
+low. The first beat or ring word accepted is the one sampled at the third
+rising edge of its clock after the pin rises. After a core reset the clear
+pass of the group sums takes 114 cycles and ends long before the first
+window reaches it.
