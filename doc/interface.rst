@@ -203,7 +203,8 @@ Symbol timing
 ~~~~~~~~~~~~~
 
 The block counts samples from the last strobe: the strobe beat is body sample
-0 and the count ``t`` rises by one at each accepted beat. Samples 0 to 4095
+0 and the count ``t`` rises by one at each accepted beat, saturating at
+65,535, so a long CP never gives a second CP start. Samples 0 to 4095
 are the body. A CP starts at the beat with ``t = 4096``, and that beat and
 the following beats up to the next strobe are CP samples, CP sample
 ``c = t - 4096``. A symbol is complete at its body sample 4095 whatever
@@ -248,7 +249,8 @@ Gain command format
      - step size (relative) or the new index (absolute)
    * - 12
      - ``raise``
-     - relative only: 0 lowers the index (attack), 1 raises it (release)
+     - 0 lowers the index (attack), 1 raises it (release); 0 in an absolute
+       command
    * - 13
      - ``absolute``
      - 1: set the index to ``value`` and cancel any pending step
@@ -273,9 +275,11 @@ A command lands on a sample of the input stream that the AFE control and the
 block both count. For each antenna with a pending step, the count of CP
 starts to go is ``cp`` when the command is issued and falls by one at each CP
 start beat (while it is above 0). The step lands on the first beat at which
-that count is 0 and the beat is CP sample ``offset``. If the next strobe
-comes first, the step lands on the strobe beat. The landing beat and every
-later beat use the new index.
+that count is 0 and the beat is CP sample ``offset``. If the landing CP ends
+with a strobe before its sample ``offset`` (the count is already 0), the step
+lands on that strobe beat. An early strobe is no CP start, so a step whose
+count is above 0 keeps waiting. The landing beat and every later beat use the
+new index.
 
 The landing CP is chosen from the trigger beat's ``t`` and ``MIN_LEAD``
 (at least 1): the landing sample must be at least ``MIN_LEAD`` samples after
@@ -297,15 +301,17 @@ each accepted beat after the first strobe:
   and loud when ``|I|`` or ``|Q|`` is above ``RELEASE_THRESHOLD`` (magnitudes
   of 17 bits, so -32768 gives 32768).
 - The near-clip count adds 1 for a near-clip sample. An attack is due when
-  the count reaches ``ATTACK_COUNT`` (at least 1). Otherwise the window count
-  rises by one, and when it reaches ``ATTACK_WINDOW`` both counts restart at
-  0.
+  the count is at least ``ATTACK_COUNT`` (taken as at least 1). Otherwise the
+  window count rises by one, and when it reaches ``ATTACK_WINDOW`` both counts
+  restart at 0. The sample that restarts them has been counted.
 - The quiet count restarts at 0 on a loud sample and otherwise rises by one
   (saturating at 65535). A release is due when it reaches ``RELEASE_QUIET``,
   no attack is due, and the antenna's blocker flag is clear.
 - An attack is issued only if the index is above 0, a release only if it is
-  below 15. A due attack or release that would not change the index issues
-  nothing and leaves the counts as they are.
+  below 15, and a step of size 0 is never issued. A due attack that issues
+  nothing restarts the near-clip and window counts, so that the antenna can
+  still release once the signal falls. A due release that issues nothing
+  leaves the counts as they are.
 
 All antennas that attack at one beat share one attack command (``value`` is
 ``ATTACK_STEP``), and all that release share one release command (``value``
@@ -317,7 +323,9 @@ sample is the first one counted.
 
 The blocker flags that the detectors use change at strobes only. At the
 strobe of symbol ``n`` they take the flags of symbol ``n - 2`` if that symbol
-was classified, else they keep their value. If the classification of symbol
+was classified, else they keep their value, and the strobe beat itself uses
+the new flags. The first strobe after a core reset is not counted by the
+detectors, because every antenna is pending from it. If the classification of symbol
 ``n - 2`` ends after the strobe of symbol ``n``, the flags change when it
 ends. They are all clear after a core reset.
 

@@ -298,7 +298,8 @@ held in three 256x64 single-port macros in the same word order, word ``w`` in
 macro ``w mod 3`` at address ``floor(w / 3)``.
 
 For PRB groups (34 to 306), with ``Pn`` the larger of ``P[g-1][a]`` and
-``P[g+1][a]``, the jammer flag is
+``P[g+1][a]``, the jammer flag is (sums of exponents and settings are formed
+without wrapping)
 
 ``J = E(P) >= E(Pn) + JAM_DELTA`` or, once the history is valid,
 ``E(P) >= E(H) + JAM_DELTA``.
@@ -310,7 +311,7 @@ The exponent of PRB ``r = g - 34`` and antenna ``a`` is
 
 ``clamp(floor((E(P) + 1) / 2) + (J ? JAM_BOOST : 0) - EXP_BASE, 0, 15)``.
 
-The history is then updated as ``H = H + ((P - H) >>> HIST_SHIFT)``, with the
+The history of every group, guard groups included, is then updated as ``H = H + ((P - H) >>> HIST_SHIFT)``, with the
 codes taken as unsigned integers and the difference as a signed number. The
 history is not valid after a core reset. The first classified symbol after a
 core reset writes ``H = P`` into every word and compares with neighbours

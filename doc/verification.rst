@@ -1,0 +1,505 @@
+Pipit-AGC verification
+======================
+
+The block is verified against a reference model that is written from the
+specification and the interface specification alone. The model computes, for
+a stream of beats, every output that the testbench checks: the compensated
+beats on ``dout``, the gain commands and the exponent tables. A case
+generator drives the model with stimulus designed for each case and writes
+the stimulus and the expected outputs as vector files, which the testbench
+reads with ``$readmemh``.
+
+Reference model
+---------------
+
+The model (``model/pipit_model.py``) works in samples and never in cycles.
+Its expected outputs therefore hold for any beat spacing of 8 cycles or
+more, and for any pattern of gaps and ``exp_ready`` stalls that the
+testbench applies. Python integers and int64 numpy arrays carry every value
+exactly, so the model is bit-exact wherever the specification defines the
+arithmetic.
+
+The model covers the whole datapath in the order of the data flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - What the model does
+   * - registers
+     - holds every configuration register with its reset value and mask,
+       applies the writes of ``config.hex`` as one commit before traffic, and
+       returns to reset values at a core reset
+   * - symbol timing
+     - counts ``t`` from each strobe, marks CP starts, early strobes, short
+       CPs and the symbol count
+   * - detectors
+     - near-clip, window and quiet counts per antenna, attack and release
+       commands, clamping, lockout until landing, count restarts at the
+       landing sample, the absolute command at the first strobe after a core
+       reset, blocker flags of symbol ``n - 2`` from the strobe of symbol
+       ``n``
+   * - compensation
+     - the gain index in force at each sample and
+       ``sat_16(rshift(x * F, 10))``
+   * - FFT
+     - the feed rounding and the transform exactly as the specification's
+       Transform section defines it, at the ``FFT_WIDTH`` of ``pipit_pkg``
+   * - group sums
+     - bin power, 16-bit float with the exponent correction, and the
+       truncated float additions in the order the slots leave the FFT
+   * - classifier
+     - jammer and blocker flags, history with its validity after a core
+       reset, exponents and ``SUM_VIEW``
+   * - exponent port
+     - the 137 beats of each table, the symbol count in the last beat
+
+``FFT_WIDTH`` is read from ``rtl/pipit_pkg.sv``, so a change of the width
+changes the expected bins and sums when the cases are regenerated.
+
+Limits of a sample model
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A few outcomes depend on how many cycles a symbol's drain and classification
+take, which a sample model cannot know. The model refuses a case that would
+depend on one of them, and the generator is built so that none does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Situation
+     - Rule of the model
+   * - core reset shortly after a symbol completes
+     - refused when it comes within 2,000 beats of that symbol's body sample
+       4095, because its table may still be in flight
+   * - blocker flags of symbol ``n - 2`` that change after the strobe of
+       symbol ``n``
+     - refused when the strobe comes within 1,400 beats of the completion of
+       symbol ``n - 2`` and the flags would change
+   * - release decided on the strobe beat at which the flags change
+     - the model uses the new flags from the strobe beat on, and refuses a
+       case in which the decision would differ with the old flags
+   * - mid-traffic write
+     - only ``FFT_SCALE``, in use from the first strobe at least 64 beats
+       after the write
+
+Cases
+-----
+
+Every case starts from a core reset and a commit of its ``config.hex``, so
+the first strobe of every case sends the absolute command. Unless a case
+says otherwise, the gain table has 1 dB steps (``round(1024 * 10^((12 -
+i) / 20))``, unity at index 12), so every landed step changes ``dout``.
+Traffic is noise-like OFDM built per 1024-sample window from random bins,
+shaped per PRB in 6 dB steps with some empty PRBs, with antenna levels 1 dB
+apart, and each CP repeats the tail of the body that follows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Strobes
+     - Beats
+     - What it checks
+   * - ``workload``
+     - 5
+     - 21,984
+     - Five whole symbols at the NR rate (first CP 352, then 288) for the
+       throughput and latency figures. A jammer tone in PRB 100 and a blocker
+       tone at bin 450 (group 320) on antennas 2 and 5. Clipping bursts in
+       symbol 2 cause attacks on antennas 1, 3 and 6, and one at body sample
+       4070 of symbol 3 gives ``cp`` 2. Quiet stretches give releases on
+       antennas 0 and 5, and the blocker flags of symbol ``n - 2`` hold off
+       releases on antennas 2 and 5 (the blocker on antenna 5 is removed in
+       symbol 3, so its release returns in symbol 5). Antenna 0 reaches index
+       15 by a clamped release, after which a due release issues nothing.
+       PRBs 196 to 208 rise from symbol 4, which the history flags as
+       jammers. The exponents spread over 0 to 15.
+   * - ``stalls``
+     - 3
+     - 12,964
+     - Traffic as in ``workload`` for the testbench's beat spacings of 8
+       and 9 cycles and its gaps. ``ATTACK_COUNT`` is 0, which acts as 1, so
+       the first near-clip sample of a burst attacks on antennas 0, 3 and 6.
+   * - ``r2_tones``
+     - 4
+     - 16,832
+     - Every window holds the same tones, one in each bin of groups 34
+       (bins -409 to -407), 121, 170 (bins -1, 0 and 1, which straddle the
+       frame boundary) and 306, with a different amplitude for every bin,
+       group and antenna, and a factor of 1100 at index 12. ``SUM_VIEW`` is
+       set, so the four tables show every bit of every PRB sum from the first
+       symbol after reset. A bin added twice, dropped or overwritten changes a
+       sum.
+   * - ``r3_attack``
+     - 5
+     - 18,962
+     - Landing offset 200 and ``MIN_LEAD`` 64. Attack on antennas 0 to 3 and
+       release on 4 to 6 on the same beat, the release clamped at 15. A CP
+       trigger with ``cp`` 0 on antenna 7, then clipping on all eight
+       antennas from that landing through a whole symbol (one command with
+       mask 0xFF and ``cp`` 1, then lockout). Antennas 0 to 3 are driven to
+       index 0 by a clamped attack that lands on a strobe, because the CP
+       before it (150 samples) is shorter than the offset. Further attacks at
+       index 0 issue nothing. The last symbol is cut after 1,500 samples.
+   * - ``r4_fullscale``
+     - 4
+     - 16,832
+     - Four identical symbols of full-scale tones, square waves with
+       +32767 and -32768 components, uniform and Gaussian full-scale noise,
+       impulses and a chirp, with ``SUM_VIEW`` set, detectors disabled,
+       ``FFT_SCALE`` 0x3F8 and a factor of 1100 at index 12. Saturation
+       occurs in compensation, the feed, scaled and unscaled butterflies, the
+       ``-j`` rotation and the twiddle products.
+   * - ``r5_overrun``
+     - 4
+     - 16,832
+     - Traffic for the testbench's ``exp_ready`` held low across one symbol.
+       ``exp.hex`` holds every classified symbol's table. The testbench
+       expects the table that arrives during the stall to be missing and
+       ``EXP_OVERRUN`` to be set. ``ATTACK_WINDOW`` is 0, so four near-clip
+       samples 700 samples apart on antenna 1 still attack.
+   * - ``reset_core``
+     - 5
+     - 20,332
+     - A core reset at body sample 2499 of symbol 2 (events kind 1 then
+       kind 4), with attacks still pending, then three symbols. The gain
+       table stays at unity, because the active registers return to reset
+       values until the commit is repeated. Checks the symbol count
+       restarting at 1, the second absolute command, attacks issued again
+       after the reset and then none at index 0, a release after the reset
+       and its hold-off by the new symbol 1's blocker flag, the clear pass
+       (windows of symbol 2 were already added) and the history being
+       invalid (PRBs 140 to 160 are 6 levels louder after the reset, which a
+       stale history would flag).
+   * - ``reset_ring``
+     - 3
+     - 12,608
+     - A ring reset of 8 ``ring_clk`` cycles at body sample 2000 of symbol
+       2 (event kind 2). Every core output is as without the reset.
+       ``MIN_LEAD`` is 0, which acts as 1, so with the landing offset of 32 a
+       trigger at CP sample 31 lands on the next sample (``cp`` 0) and one at
+       CP sample 32 waits for the next CP (``cp`` 1).
+   * - ``strobe_errors``
+     - 7
+     - 22,076
+     - The strobe sequence below, with attacks whose landings cross the
+       errors.
+   * - ``scale_change``
+     - 5
+     - 21,056
+     - ``FFT_SCALE`` 0x3FF, then 0x0AB written at body sample 1000 of symbol
+       2 (``config_mid.hex``) and in use from symbol 3. ``SUM_VIEW`` is set.
+
+The ``strobe_errors`` sequence (CP 128 unless given):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbol
+     - Samples
+     - Outcome
+   * - 1
+     - 4,096
+     - table
+   * - 2
+     - 600, early strobe in window 1 while symbol 1 still drains
+     - abandoned, nothing added, no clear pass
+   * - 3
+     - 4,096, then a CP of 2,000 (missing strobe)
+     - table
+   * - 4
+     - 2,600, early strobe after windows 1 and 2
+     - abandoned after windows were added, clear pass
+   * - 5
+     - 4,096, then a CP of 100
+     - table
+   * - 6
+     - 200, starts after the short CP
+     - abandoned from its start, no table
+   * - 7
+     - 4,096
+     - table
+
+An attack in symbol 2 and one in symbol 4 wait for the next CP start, which
+the early strobes do not give, so they land in the CPs after symbols 3 and 5.
+An attack late in the 2,000-sample CP lands in the short CP after symbol 5.
+
+Vector files
+------------
+
+``python3 model/gen_cases.py`` writes every case into ``tests/cases/<case>/``
+and prints one line per case. Names given on the command line write only
+those cases, and ``--verbose`` also prints every command and the spread of
+exponents. All stimulus comes from fixed seeds, so the files are the same
+byte for byte on every run with the same numpy. Every file in the case
+folders is generated and must be changed through the generator only. The
+whole run takes about 10 seconds.
+
+Each folder holds the files below. Every line is one lower-case hex word of
+fixed width, with no comments or address markers, so that ``$readmemh`` can
+read it. A file with no entries is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Digits
+     - Line
+   * - ``counts.hex``
+     - 8
+     - the number of lines of the other files (table below)
+   * - ``config.hex``
+     - 8
+     - ``{address[15:0], data[15:0]}``, a ring write (hop 0) applied before
+       traffic. The file holds register writes only, and the testbench writes
+       1 to ``COMMIT`` after the last one.
+   * - ``config_mid.hex``
+     - 16
+     - ``{beat[31:0], address[15:0], data[15:0]}``, a ring write issued when
+       beat ``beat`` is presented, followed by a commit
+   * - ``din.hex``
+     - 65
+     - ``{3'b000, sym_strobe, din_data[255:0]}`` for each beat in order
+   * - ``dout.hex``
+     - 64
+     - the expected ``dout_data`` of each beat in order
+   * - ``gcmd.hex``
+     - 16
+     - ``{beat[31:0], gcmd_data[31:0]}`` for each expected command in order
+       of issue, attack before release of the same beat. ``beat`` is the
+       index in ``din.hex`` of the triggering beat (the strobe beat for an
+       absolute command).
+   * - ``exp.hex``
+     - 16
+     - the expected exponent beats, 137 a table, tables in symbol order,
+       only for classified symbols
+   * - ``events.hex``
+     - 16
+     - ``{beat[31:0], kind[15:0], argument[15:0]}``, an event applied after
+       beat ``beat`` has left ``dout`` and before the next beat is presented
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line of ``counts.hex``
+     - Count
+   * - 0
+     - beats in ``din.hex``
+   * - 1
+     - lines in ``dout.hex``
+   * - 2
+     - lines in ``gcmd.hex``
+   * - 3
+     - tables in ``exp.hex``
+   * - 4
+     - lines in ``config.hex``
+   * - 5
+     - lines in ``config_mid.hex``
+   * - 6
+     - lines in ``events.hex``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event kind
+     - Action of the testbench
+     - Effect in the model
+   * - 1
+     - ``rst_n`` low for ``argument`` ``clk`` cycles (at least 4), then the
+       next beat in the first cycle that accepts it
+     - core state and active registers reset, symbol in progress and any
+       table not yet read lost
+   * - 2
+     - ``ring_rst_n`` low for ``argument`` ``ring_clk`` cycles
+     - none
+   * - 3
+     - both resets together
+     - as kind 1
+   * - 4
+     - write ``config.hex`` again and commit
+     - active registers from ``config.hex``
+
+A case with a core reset keeps the gain table at its reset value, so the
+beats between the reset and the repeated commit are compensated the same
+way whenever the commit completes, and it puts the next strobe at least
+1,000 beats after the reset. Beats that the testbench adds to test the
+spacing rule are not in ``din.hex``, and the testbench expects them to be
+discarded.
+
+Testbench
+---------
+
+The top-level testbench ``tb/pipit_tb.sv`` (module ``pipit_tb``) holds one
+instance of ``pipit_agc`` named ``dut`` and checks it at its ports alone. It
+is written from the specification and the interface specification and does
+not look inside the design. ``clk`` runs at ``+period_ns`` (0.941 ns when the
+argument is absent) and ``ring_clk`` at 10 ns. The ring clock starts at an
+offset with a 123 fs residue, so its phase drifts against ``clk`` and no edge
+of one clock ever coincides with an edge of the other. Every input of the
+core domain is driven at a falling edge of ``clk``, and outputs are sampled at
+falling edges, so a value sampled there is the value at the next rising edge.
+``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
+
+The bench is built with ``verilator --binary --timing`` and run from the
+project root once for each run name:
+
+.. code-block:: text
+
+   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+     --top-module pipit_tb -Mdir build/bench/obj \
+     rtl/pipit_pkg.sv rtl/<all other files> tb/macros/*.sv tb/pipit_tb.sv
+   build/bench/obj/Vpipit_tb +test=workload +period_ns=0.941
+
+A run ends with ``BENCH PASS`` or ``BENCH FAIL``, after one line per
+failure that gives the reason. A watchdog ends a run that does not finish in
+the number of cycles that its stimulus needs.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (``+test=``)
+     - Stimulus
+   * - ``workload``
+     - vectors; a beat at the last edge at or before each sample time of
+       122.88 Msps (8 or 9 cycles apart, 8.647 on average at 0.941 ns);
+       ``exp_ready`` always high
+   * - ``stalls``
+     - vectors; random spacing of 8 or 9 cycles, a gap of 10 to 1,510 cycles
+       after one beat in 256, beats fewer than 8 cycles after an accepted
+       one (about one in 64) that must be discarded
+   * - ``r2_tones``, ``r3_attack``, ``r4_fullscale``, ``reset_core``,
+       ``reset_ring``, ``scale_change``
+     - vectors; random spacing of 8 or 9 cycles; events and mid-run commits
+       as the case gives
+   * - ``strobe_errors``
+     - vectors; as above, with a discarded beat added after about one beat
+       in 32
+   * - ``r5_overrun``
+     - vectors; ``exp_ready`` low from the start until 12,500 cycles after
+       the body sample 4095 of the first symbol that completes once a table
+       is waiting, then high
+   * - ``ring_registers``
+     - ring and a few beats only: reset values, writes and read-back of
+       every configuration register, read-only and unlisted addresses, hop
+       counts 1 to 15, idle words, read responses and empty slots back to
+       back, a write and a read of one register in consecutive cycles,
+       writes and a commit while a commit is pending, status snapshots,
+       a long core reset with a commit made during it, and a ring reset
+   * - ``reset_sweep``
+     - each reset alone and both together, at the minimum length, from a
+       random state, with the reset pin falling in every ``clk`` cycle (every
+       second one for the ring reset alone) from two cycles before the
+       ``COMMIT`` word is sampled to the end of the measured commit transfer
+
+Outside the workload ``exp_ready`` is high in three cycles of four at
+random, and ``sym_strobe`` toggles at random while ``din_valid`` is low.
+Every vector run writes ``config.hex`` through the ring, adds a ``COMMIT``
+of 1 and waits until ``COMMIT_PENDING`` reads 0 before the first beat. A
+``config_mid.hex`` entry is written with its commit when its beat is
+presented, and the commit must complete within 64 beats. Event kind 1
+presents the next beat at the third rising edge after ``rst_n`` rises.
+The beats go on while the ring is in reset (kinds 2 and 3) and while
+``config.hex`` is written again (kind 4), and that commit must complete
+before the next strobe.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port or function
+     - Check
+   * - ``dout``
+     - every accepted beat leaves exactly 10 cycles after its ``din`` beat,
+       in order, and equals ``dout.hex``; no other beat appears
+   * - ``gcmd``
+     - every command equals ``gcmd.hex`` in order, an attack or absolute
+       command 4 cycles and a release 5 cycles after its triggering beat; no
+       other command appears
+   * - ``exp``
+     - every table equals ``exp.hex`` in order (in ``r5_overrun``, the table
+       whose symbol count its last beat carries, in rising count order);
+       ``exp_last`` on beat 137 alone; a beat that is not taken is held; no
+       other table appears
+   * - exponent latency
+     - from the symbol's body sample 4095 to the last beat of its table, less
+       the cycles in which ``exp_valid`` is high and ``exp_ready`` low, at
+       most 12,000 cycles. A table whose interval holds a beat gap of more
+       than 9 cycles or a core reset is left out, because the FFT drain runs
+       at the sample rate.
+   * - AFE control
+     - a model of the AFE control applies each command to its own index per
+       antenna by the landing rule; every beat of an antenna whose index it
+       knows must be compensated with that index's factor, so compensation
+       must switch on the landing beat; a relative step must land at least
+       ``MIN_LEAD`` samples after its trigger; after a core reset the index
+       is unknown until the absolute command lands
+   * - status at the end
+     - ``RING_STATUS`` reads 0; ``CALIBRATED``, ``EXP_OVERRUN``,
+       ``SPACING_ERROR``, ``SYMBOL_ABANDONED`` and ``SYMBOL_COUNT`` read what
+       the stream implies; ``GAIN_INDEX_LOW`` and ``GAIN_INDEX_HIGH`` equal
+       the AFE model's indices
+   * - ring
+     - every word leaves exactly 3 ``ring_clk`` cycles after it enters:
+       requests with ``hop`` above 0 with ``hop`` less one, idle words and
+       read responses unchanged, taken writes as empty slots, taken reads as
+       responses with the value of a register model (shadow registers,
+       ``ID``, 0 for ``COMMIT`` and unlisted addresses, ``WRITE_DROPPED`` and
+       the reserved bits of the status registers)
+   * - resets
+     - a beat or ring word sampled while its logic is held in reset, or in
+       the two edges after the pin rises, has no effect and no output; the
+       one at the third edge is accepted; outputs are low from the fourth
+       edge after the pin falls to the third after it rises; in-flight beats
+       and words are lost
+   * - commit under reset
+     - in ``reset_sweep`` the outcome is either the whole commit or none of
+       it: after a core reset the absolute command must carry ``RESET_INDEX``
+       and ``LANDING`` both from the commit or both at reset values; after a
+       ring reset the sticky-flag clear of the commit and the gain table in
+       force must both show it applied, or both show it lost
+   * - unknown values
+     - from the end of the first reset, no valid output and no data under a
+       valid is unknown (``$isunknown``)
+
+A run fails at the first 20 failures or at its end. The reset timing above
+follows from the two-flip-flop synchronizer of each reset: the logic is held
+in reset at an edge when the pin was low two edges before it. A beat or word
+sampled in the first two edges after the pin falls can still be taken, and
+the reset that follows clears it, so the bench presents no beat there and
+treats a ring word there as lost.
+
+Figures
+~~~~~~~
+
+The workload prints these lines, and fails when a limit is exceeded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Meaning
+     - Limit
+   * - ``gain_latency_cycles``
+     - worst cycles from a triggering beat to its command
+     - 5
+   * - ``beat_latency_cycles``
+     - worst cycles from a beat on ``din`` to the same beat on ``dout``
+     - 14
+   * - ``exp_latency_cycles``
+     - worst cycles from body sample 4095 to the last beat of its table
+     - 12,000
+   * - ``msps``
+     - delivered beats less one, divided by the time from the first to the
+       last ``dout`` beat
+     - at least 122.88
+
+Because every beat is presented at or before its sample time, the measured
+rate is at least 122.88 Msps when every beat is delivered with a constant
+latency, and the run fails if any beat or table is missing or late. Every
+run also prints ``FIGURE cycles`` with its length in ``clk`` cycles.

@@ -1,0 +1,489 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+from pathlib import Path
+
+import numpy as np
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import pipit_model as pm  # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+A = pm.ADDRESS
+
+NR_FIRST_CP = 352
+NR_CP = 288
+SHORT_CP = 128
+NEAR_CLIP = 30000
+
+
+def gain_table_writes(step_db=1.0):
+    return [(0x020 + i, round(1024 * 10 ** ((12 - i) * step_db / 20))) for i in range(16)]
+
+
+def steps(attack, release, reset=12):
+    return attack | (release << 4) | (reset << 8)
+
+
+def classify_reg(jam_delta, hist_shift, block_level):
+    return jam_delta | (hist_shift << 4) | (block_level << 8)
+
+
+def exponent_reg(base, boost, sum_view=0):
+    return base | (boost << 8) | (sum_view << 12)
+
+
+# stimulus
+
+class Stream:
+    """Beats of eight complex antennas with strobes, laid out as symbols."""
+
+    def __init__(self, pre, symbols):
+        self.starts = []
+        self.lengths = []
+        beat = pre
+        for body, cp in symbols:
+            self.starts.append(beat)
+            self.lengths.append(body)
+            beat += body + cp
+        self.beats = beat
+        self.signal = np.zeros((beat, pm.ANTENNAS), dtype=np.complex128)
+        self.strobes = np.zeros(beat, dtype=bool)
+        self.strobes[self.starts] = True
+
+    def at(self, symbol, t):
+        return self.starts[symbol] + t
+
+    def body(self, symbol):
+        return slice(self.starts[symbol], self.starts[symbol] + self.lengths[symbol])
+
+    def cp_after(self, symbol):
+        first = self.starts[symbol] + self.lengths[symbol]
+        last = self.starts[symbol + 1] if symbol + 1 < len(self.starts) else self.beats
+        return slice(first, last)
+
+    def fill_bodies(self, window_source):
+        for symbol in range(len(self.starts)):
+            windows = [window_source(symbol, w) for w in range(4)]
+            body = np.concatenate(windows, axis=0)[:self.lengths[symbol]]
+            self.signal[self.body(symbol)] = body
+
+    def fill_prefixes(self, rng, rms):
+        """CP samples repeat the tail of the body that follows, as in OFDM."""
+        first = self.starts[0]
+        self.signal[:first] = noise(rng, first, rms)
+        for symbol in range(len(self.starts)):
+            gap = self.cp_after(symbol)
+            length = gap.stop - gap.start
+            if length == 0:
+                continue
+            following = symbol + 1
+            if following < len(self.starts) and self.lengths[following] == pm.BODY:
+                tail = self.signal[self.starts[following] + pm.BODY - length:self.starts[following] + pm.BODY]
+                self.signal[gap] = tail
+            else:
+                self.signal[gap] = noise(rng, length, rms)
+
+    def samples(self):
+        iq = np.stack([self.signal.real, self.signal.imag], axis=2)
+        return np.clip(np.round(iq), -32768, 32767).astype(np.int64)
+
+
+def noise(rng, length, rms, antennas=pm.ANTENNAS):
+    shape = (length, antennas)
+    return rms * (rng.standard_normal(shape) + 1j * rng.standard_normal(shape))
+
+
+def prb_bins(prb):
+    return [(-409 + 3 * prb + j) % 1024 for j in range(3)]
+
+
+def ofdm_window(rng, prb_gain, rms):
+    """One 1024-sample window per antenna of random bins shaped per PRB."""
+    spectrum = np.zeros((1024, prb_gain.shape[1]), dtype=np.complex128)
+    for prb in range(pm.PRBS):
+        for b in prb_bins(prb):
+            spectrum[b] = prb_gain[prb] * (rng.standard_normal(prb_gain.shape[1])
+                                           + 1j * rng.standard_normal(prb_gain.shape[1]))
+    x = np.fft.ifft(spectrum, axis=0)
+    power = np.mean(np.abs(x) ** 2, axis=0)
+    return x * (rms * np.sqrt(2) / np.sqrt(np.maximum(power, 1e-30)))
+
+
+def tone(b, amplitude, phase=0.0, length=1024):
+    n = np.arange(length)
+    return amplitude * np.exp(1j * (2 * np.pi * b * n / 1024 + phase))
+
+
+def clip_burst(rng, length, level=NEAR_CLIP):
+    sign_i = rng.choice([-1, 1], size=length)
+    sign_q = rng.choice([-1, 1], size=length)
+    return sign_i * rng.integers(level, 32768, size=length) + 1j * sign_q * rng.integers(0, level, size=length)
+
+
+def profile(antenna_db):
+    """PRB gains (amplitude) by antenna: a staircase of 6 dB steps and some empty PRBs."""
+    prb = np.arange(pm.PRBS)
+    gain = 10 ** (-6.0 * np.abs(((prb + 12) // 25) % 20 - 10) / 20)
+    gain[(prb % 29) == 13] = 0.0
+    return gain[:, None] * 10 ** (np.asarray(antenna_db)[None, :] / 20)
+
+
+# case writer
+
+def hex_lines(values, digits):
+    return "".join(f"{v:0{digits}x}\n" for v in values)
+
+
+def beat_words(samples):
+    unsigned = samples & 0xFFFF
+    lines = []
+    for beat in unsigned.tolist():
+        lines.append("".join(f"{q:04x}{i:04x}" for i, q in reversed(beat)))
+    return lines
+
+
+def write_case(name, stream, config, mid=(), events=(), width=None):
+    samples = stream.samples()
+    model = pm.PipitModel(config, mid, events, width)
+    result = model.run(samples, stream.strobes)
+    folder = CASES / name
+    folder.mkdir(parents=True, exist_ok=True)
+
+    din = [f"{int(s)}{word}" for s, word in zip(stream.strobes, beat_words(samples))]
+    dout = beat_words(result.dout)
+    gcmd = [(beat << 32) | word for beat, word in result.commands]
+    exp = [word for _, beats in result.tables for word in beats]
+    files = {
+        "din.hex": "".join(line + "\n" for line in din),
+        "dout.hex": "".join(line + "\n" for line in dout),
+        "gcmd.hex": hex_lines(gcmd, 16),
+        "exp.hex": hex_lines(exp, 16),
+        "config.hex": hex_lines([(address << 16) | data for address, data in config], 8),
+        "config_mid.hex": hex_lines([(beat << 32) | (address << 16) | data for beat, address, data in mid], 16),
+        "events.hex": hex_lines([(beat << 32) | (kind << 16) | argument for beat, kind, argument in events], 16),
+    }
+    counts = [len(din), len(dout), len(gcmd), len(result.tables), len(config), len(mid), len(events)]
+    files["counts.hex"] = hex_lines(counts, 8)
+    for file_name, text in files.items():
+        (folder / file_name).write_text(text)
+    size = sum((folder / file_name).stat().st_size for file_name in files)
+    return result, counts, size
+
+
+def describe(name, result, counts, size, verbose):
+    tables = [count for count, _ in result.tables]
+    print(f"{name}: {counts[0]} beats, {counts[2]} commands, tables {tables}, {size / 1e6:.2f} MB")
+    if not verbose:
+        return
+    for beat, word in result.commands:
+        fields = dict(mask=word & 0xFF, value=(word >> 8) & 15, raise_=(word >> 12) & 1,
+                      absolute=(word >> 13) & 1, cp=(word >> 14) & 3, offset=(word >> 16) & 0xFF)
+        print(f"  command at beat {beat}: {fields}")
+    for log in result.symbols:
+        values, frequency = np.unique(log["exponents"], return_counts=True)
+        level = log["sums"] >> 10
+        guard = np.r_[0:34, 307:341]
+        print(f"  symbol {log['count']}: blockers {log['blockers']:02x}, jammers {int(log['jammer'].sum())}, "
+              f"exponents {dict(zip(values.tolist(), frequency.tolist()))}")
+        print(f"    prb level {level[34:307].min()}..{level[34:307].max()}, guard level by antenna "
+              f"{level[guard].max(axis=0).tolist()}")
+    print(f"  landings {result.landings[:40]}")
+
+
+# cases
+
+def traffic_config(**overrides):
+    values = {
+        "ATTACK_THRESHOLD": 0x7000,
+        "RELEASE_THRESHOLD": 0x1800,
+        "ATTACK_COUNT": 4,
+        "ATTACK_WINDOW": 256,
+        "RELEASE_QUIET": 1500,
+        "STEPS": steps(3, 1),
+        "LANDING": 32,
+        "MIN_LEAD": 64,
+        "ANTENNA_ENABLE": 0xFF,
+        "FFT_SCALE": 0x01F,
+        "CLASSIFY": classify_reg(4, 2, 36),
+        "EXPONENT": exponent_reg(8, 4),
+    }
+    values.update(overrides)
+    writes = [(A[name], value) for name, value in values.items()]
+    return writes + gain_table_writes()
+
+
+def traffic_stream(seed, pre, symbols, rms=4000.0, jammer=True, blocker=(2, 5), antenna_db=None):
+    """Traffic in stream.signal; the blocker tone is returned apart, to be added last."""
+    rng = np.random.default_rng(seed)
+    stream = Stream(pre, symbols)
+    antenna_db = -1.0 * np.arange(pm.ANTENNAS) if antenna_db is None else antenna_db
+    gains = profile(antenna_db)
+    jammer_bin = prb_bins(100)[1]
+
+    def window(symbol, w):
+        x = ofdm_window(rng, gains, rms)
+        if jammer:
+            x += tone(jammer_bin, 2500)[:, None]
+        return x
+
+    stream.fill_bodies(window)
+    stream.fill_prefixes(rng, rms / 2)
+    blocker_signal = np.zeros_like(stream.signal)
+    n = np.arange(stream.beats)
+    for a in blocker:
+        blocker_signal[:, a] = 1500 * np.exp(1j * (2 * np.pi * 450 * n / 1024 + a))
+    return stream, rng, blocker_signal
+
+
+def loud_tick(stream, beat, antennas, level=12000):
+    stream.signal[beat, antennas] = level
+
+
+def case_workload(verbose):
+    symbols = [(pm.BODY, NR_CP)] * 4 + [(pm.BODY, 0)]
+    stream, rng, blocker = traffic_stream(11, NR_FIRST_CP, symbols)
+
+    # level jump in PRBs 196 to 208 from symbol 4 on (history jammer)
+    for symbol in (3, 4):
+        for prb in range(196, 209):
+            for b in prb_bins(prb):
+                stream.signal[stream.body(symbol)] += tone(b, 300, phase=b + symbol, length=pm.BODY)[:, None]
+
+    # clipping bursts: attacks in the body, one late enough for cp 2
+    for a, offset in ((1, 0), (3, 0), (6, 7)):
+        first = stream.at(1, 1200 + offset)
+        stream.signal[first:first + 60, a] = clip_burst(rng, 60)
+    first = stream.at(2, 4070)
+    stream.signal[first:first + 12, 4] = clip_burst(rng, 12)
+
+    # quiet stretches: releases, and releases held off by blocker flags
+    for a, first_symbol in ((0, 2), (2, 2), (5, 1)):
+        start = stream.starts[first_symbol] - NR_CP
+        stream.signal[start:, a] *= 0.05
+    blocker[stream.body(2), 5] = 0
+    for symbol in (3, 4):
+        loud_tick(stream, stream.starts[symbol] - 1, [2, 5])
+    stream.signal += blocker
+
+    config = traffic_config(STEPS=steps(3, 2))
+    return write_case("workload", stream, config), verbose
+
+
+def case_stalls(verbose):
+    symbols = [(pm.BODY, NR_CP)] * 2 + [(pm.BODY, 0)]
+    stream, rng, blocker = traffic_stream(12, 100, symbols)
+    first = stream.at(1, 2000)
+    stream.signal[first:first + 40, 0:8:3] = clip_burst(rng, 40)[:, None]
+    stream.signal += blocker
+    config = traffic_config(FFT_SCALE=0x03F, ATTACK_COUNT=0)
+    return write_case("stalls", stream, config), verbose
+
+
+def case_r2_tones(verbose):
+    symbols = [(pm.BODY, SHORT_CP)] * 3 + [(pm.BODY, 0)]
+    stream = Stream(64, symbols)
+    groups = {34: (-409, -408, -407), 170: (-1, 0, 1), 306: (407, 408, 409), 121: (-148, -147, -146)}
+    base = np.zeros((1024, pm.ANTENNAS), dtype=np.complex128)
+    for g_index, (group, bins) in enumerate(groups.items()):
+        for lane, k in enumerate(bins):
+            for a in range(pm.ANTENNAS):
+                amplitude = 600 + 211 * lane + 97 * a + 331 * g_index
+                base[:, a] += tone(k % 1024, amplitude, phase=0.7 * a + lane + g_index)
+
+    stream.fill_bodies(lambda symbol, w: base)
+    rng = np.random.default_rng(21)
+    stream.fill_prefixes(rng, 300)
+    config = [(A["EXPONENT"], exponent_reg(16, 2, 1)), (A["GAIN_TABLE12"], 1100)]
+    return write_case("r2_tones", stream, config), verbose
+
+
+def case_r3_attack(verbose):
+    offset = 200
+    symbols = [(pm.BODY, NR_CP)] * 3 + [(pm.BODY, 150), (1500, 0)]
+    rng = np.random.default_rng(31)
+    stream = Stream(64, symbols)
+    stream.signal[:] = noise(rng, stream.beats, 3000)
+
+    def quiet(first, last, antennas):
+        stream.signal[first:last, antennas] = noise(rng, last - first, 500, len(antennas))
+
+    def clips(first, last, antennas):
+        for a in antennas:
+            stream.signal[first:last, a] = clip_burst(rng, last - first)
+
+    # first landing (absolute command) at CP 1 sample 200
+    land = stream.at(0, pm.BODY + offset)
+
+    # attack on 0 to 3 and release on 4 to 6, due on the same beat
+    trigger = land + 599
+    quiet(land, trigger + 1, [4, 5, 6])
+    stream.signal[trigger - 3:trigger + 1, 0:4] = NEAR_CLIP + 1j * 100
+
+    # cp 0 in CP 2 on antenna 7, then all eight clip from its landing on
+    cp2 = stream.at(1, pm.BODY)
+    clips(cp2 + 17, cp2 + 21, [7])
+    clips(cp2 + offset, stream.at(2, pm.BODY + offset), range(8))
+
+    # antennas 0 to 3 keep clipping through CP 3 and stay loud to the end
+    cp3 = stream.at(2, pm.BODY)
+    clips(cp3 + offset, stream.at(3, 0), range(4))
+    clips(stream.at(4, 0), stream.beats, range(4))
+
+    config = [
+        (A["RELEASE_THRESHOLD"], 0x1000),
+        (A["ATTACK_WINDOW"], 64),
+        (A["RELEASE_QUIET"], 600),
+        (A["STEPS"], steps(5, 4)),
+        (A["LANDING"], offset),
+        (A["MIN_LEAD"], 64),
+        (A["FFT_SCALE"], 0x3FF),
+        (A["EXPONENT"], exponent_reg(14, 2)),
+    ] + gain_table_writes()
+    return write_case("r3_attack", stream, config), verbose
+
+
+def case_r4_fullscale(verbose):
+    symbols = [(pm.BODY, SHORT_CP)] * 3 + [(pm.BODY, 0)]
+    stream = Stream(64, symbols)
+    rng = np.random.default_rng(41)
+    n = np.arange(1024)
+    windows = []
+    for w in range(4):
+        x = np.zeros((1024, pm.ANTENNAS), dtype=np.complex128)
+        x[:, 0] = tone(37 + w, 33500, phase=0.3)
+        x[:, 1] = np.where((n // 8) % 2, 32767, -32768) + 1j * -32768
+        x[:, 2] = rng.integers(-32768, 32768, 1024) + 1j * rng.integers(-32768, 32768, 1024)
+        x[:, 3] = 16000 * (rng.standard_normal(1024) + 1j * rng.standard_normal(1024))
+        x[:, 4] = tone(5, 17000) + tone(1019 - w, 17000, phase=1.0)
+        x[:, 5] = np.where(n % 256 == 0, 32767 - 65535j, 0) + 32767 * (w == 2)
+        x[:, 6] = 32767 * np.exp(1j * np.pi * n * n / 1024 * (w + 1))
+        x[:, 7] = tone(256, 32767, phase=np.pi / 4) * 1.5
+        windows.append(x)
+    stream.fill_bodies(lambda symbol, w: windows[w])
+    stream.fill_prefixes(rng, 20000)
+    config = [
+        (A["ANTENNA_ENABLE"], 0x00),
+        (A["FFT_SCALE"], 0x3F8),
+        (A["EXPONENT"], exponent_reg(16, 2, 1)),
+        (A["GAIN_TABLE12"], 1100),
+    ]
+    return write_case("r4_fullscale", stream, config), verbose
+
+
+def case_r5_overrun(verbose):
+    symbols = [(pm.BODY, SHORT_CP)] * 3 + [(pm.BODY, 0)]
+    stream, _, blocker = traffic_stream(51, 64, symbols)
+
+    # isolated near-clip samples on antenna 1, counted without a window restart
+    for beat in range(stream.at(1, 100), stream.at(1, 100) + 4 * 700, 700):
+        stream.signal[beat, 1] = NEAR_CLIP
+    stream.signal += blocker
+    return write_case("r5_overrun", stream, traffic_config(ATTACK_WINDOW=0)), verbose
+
+
+def case_reset_core(verbose):
+    symbols = [(pm.BODY, SHORT_CP), (2500 + 1000, 0), (pm.BODY, SHORT_CP), (pm.BODY, SHORT_CP), (pm.BODY, 0)]
+    stream, rng, blocker = traffic_stream(61, 64, symbols, blocker=(4,))
+    reset_beat = stream.at(1, 2499)
+
+    # PRBs 140 to 160 much louder after the reset than before, so stale history would flag them
+    for symbol in (2, 3, 4):
+        for prb in range(140, 161):
+            for b in prb_bins(prb):
+                stream.signal[stream.body(symbol)] += tone(b, 250, phase=b, length=pm.BODY)[:, None]
+
+    # steps before the reset: attacks issued in CP 1 and symbol 2, still pending at the reset
+    cp1 = stream.at(0, pm.BODY)
+    stream.signal[cp1 + 40:cp1 + 46, 0:2] = clip_burst(rng, 6)[:, None]
+    first = stream.at(1, 1800)
+    stream.signal[first:first + 10, 3] = clip_burst(rng, 10)
+
+    # after the reset: attacks once the absolute command has landed, then at index 0
+    for symbol in (2, 3):
+        cp = stream.at(symbol, pm.BODY)
+        stream.signal[cp + 40:cp + 46, 0:2] = clip_burst(rng, 6)[:, None]
+
+    # antenna 4 quiet after the reset: a release, then held off by its blocker flag
+    stream.signal[stream.at(2, 0):, 4] *= 0.05
+    loud_tick(stream, stream.starts[4] - 1, [4])
+    stream.signal += blocker
+
+    config = traffic_config(STEPS=steps(4, 2, 3))
+    config = [(address, data) for address, data in config if address < 0x020]
+    events = [(reset_beat, 1, 8), (reset_beat, 4, 0)]
+    return write_case("reset_core", stream, config, events=events), verbose
+
+
+def case_reset_ring(verbose):
+    symbols = [(pm.BODY, SHORT_CP)] * 2 + [(pm.BODY, 0)]
+    stream, rng, blocker = traffic_stream(71, 64, symbols)
+    first = stream.at(1, 500)
+    stream.signal[first:first + 30, 2] = clip_burst(rng, 30)
+
+    # triggers at CP samples 31 and 32 with a landing offset of 32 and MIN_LEAD 0 (acting as 1)
+    cp = stream.at(1, pm.BODY)
+    stream.signal[cp + 28:cp + 32, 5] = clip_burst(rng, 4)
+    stream.signal[cp + 29:cp + 33, 6] = clip_burst(rng, 4)
+    stream.signal += blocker
+    events = [(stream.at(1, 2000), 2, 8)]
+    config = traffic_config(MIN_LEAD=0)
+    return write_case("reset_ring", stream, config, events=events), verbose
+
+
+def case_strobe_errors(verbose):
+    symbols = [
+        (pm.BODY, SHORT_CP),
+        (600, 0),
+        (pm.BODY, 2000),
+        (2600, 0),
+        (pm.BODY, 100),
+        (200, 0),
+        (pm.BODY, 0),
+    ]
+    stream, rng, blocker = traffic_stream(81, 64, symbols)
+    for a, symbol, t in ((4, 1, 300), (2, 2, 3000), (3, 2, 4096 + 500), (5, 4, 4096 + 60), (6, 3, 1000)):
+        first = stream.at(symbol, t)
+        stream.signal[first:first + 8, a] = clip_burst(rng, 8)
+    stream.signal += blocker
+    config = traffic_config(CLASSIFY=classify_reg(4, 2, 63))
+    return write_case("strobe_errors", stream, config), verbose
+
+
+def case_scale_change(verbose):
+    symbols = [(pm.BODY, SHORT_CP)] * 4 + [(pm.BODY, 0)]
+    stream, _, blocker = traffic_stream(91, 64, symbols, rms=3000.0)
+    stream.signal += blocker
+    config = traffic_config(FFT_SCALE=0x3FF, EXPONENT=exponent_reg(16, 2, 1))
+    mid = [(stream.at(1, 1000), A["FFT_SCALE"], 0x0AB)]
+    return write_case("scale_change", stream, config, mid=mid), verbose
+
+
+CASE_FUNCTIONS = {
+    "workload": case_workload,
+    "stalls": case_stalls,
+    "r2_tones": case_r2_tones,
+    "r3_attack": case_r3_attack,
+    "r4_fullscale": case_r4_fullscale,
+    "r5_overrun": case_r5_overrun,
+    "reset_core": case_reset_core,
+    "reset_ring": case_reset_ring,
+    "strobe_errors": case_strobe_errors,
+    "scale_change": case_scale_change,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the vector cases into tests/cases.")
+    parser.add_argument("cases", nargs="*", help="cases to write (all by default)")
+    parser.add_argument("--verbose", action="store_true", help="print commands and exponent spread")
+    args = parser.parse_args()
+    for name in args.cases or CASE_FUNCTIONS:
+        (result, counts, size), verbose = CASE_FUNCTIONS[name](args.verbose)
+        describe(name, result, counts, size, verbose)
+
+
+if __name__ == "__main__":
+    main()
