@@ -1,0 +1,152 @@
+FLOW_HOME ?= /opt/orfs/flow
+KIT = $(FLOW_HOME)/platforms/asap7
+NUM_CORES = 4
+OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+
+# DFFHQx4 has no scan twin, so flops must map to DFFHQN. The list goes on the ORFS command line, because the
+# platform's settings overwrite a design's own.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+STAGES = floorplan scan tapcell pdn place
+
+.PHONY: all synth place views ci-flow check-floorplan check-floorplan-bad $(STAGES) FORCE
+.NOTPARALLEL:
+all: place
+
+# synthesis
+pipit_fft_RTL = rtl/pipit_pkg.sv $(sort $(wildcard rtl/pipit_fft*.sv rtl/pipit_sram_*.sv)) \
+                rtl/pipit_clock_gate.sv rtl/pipit_sync.sv
+pipit_agc_RTL = rtl/pipit_pkg.sv $(sort $(filter-out rtl/pipit_pkg.sv rtl/pipit_fft%.sv rtl/pipit_sram_256x128.sv \
+                rtl/pipit_sram_2p_64x64.sv rtl/pipit_sram_2p_32x46.sv,$(wildcard rtl/*.sv)))
+pipit_fft_SYNTH_INPUTS = $(pipit_fft_RTL) flow/pipit_fft/config.mk constraints/pipit_fft.func.sdc
+pipit_agc_SYNTH_INPUTS = $(pipit_agc_RTL) flow/pipit_agc/config.mk constraints/pipit_agc.func.sdc \
+                         build/pipit_fft/views/pipit_fft.lef build/pipit_fft/views/pipit_fft_slow.lib
+
+# macros
+pipit_fft_KIT_MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46
+pipit_agc_KIT_MACROS = fakeregfile_128x64 fakeram_256x64 fakeram7_64x256
+pipit_fft_MACRO_LEFS = $(foreach m,$(pipit_fft_KIT_MACROS),$(KIT)/lef/$(m).lef)
+pipit_agc_MACRO_LEFS = $(foreach m,$(pipit_agc_KIT_MACROS),$(KIT)/lef/$(m).lef) build/pipit_fft/views/pipit_fft.lef
+pipit_fft_MACRO_LIBS_SLOW = $(foreach m,$(pipit_fft_KIT_MACROS),$(KIT)/lib/NLDM/$(m).lib)
+pipit_fft_MACRO_LIBS_FAST = $(pipit_fft_MACRO_LIBS_SLOW)
+pipit_fft_MACRO_LIBS_TYPICAL = $(pipit_fft_MACRO_LIBS_SLOW)
+pipit_agc_MACRO_LIBS_SLOW = $(foreach m,$(pipit_agc_KIT_MACROS),$(KIT)/lib/NLDM/$(m).lib) build/pipit_fft/views/pipit_fft_slow.lib
+pipit_agc_MACRO_LIBS_FAST = $(foreach m,$(pipit_agc_KIT_MACROS),$(KIT)/lib/NLDM/$(m).lib) build/pipit_fft/views/pipit_fft_fast.lib
+
+# floorplan
+pipit_fft_MACRO_HALO = 1.08
+pipit_agc_MACRO_HALO = 1.08
+
+# placement
+pipit_fft_MAX_ROUTING_LAYER = M5
+pipit_agc_MAX_ROUTING_LAYER = M7
+pipit_fft_PLACE_DENSITY = 0.55
+pipit_agc_PLACE_DENSITY = 0.6
+
+# environment of the own stages
+stage_env = LEVEL=$(1) BUILD_DIR=build/$(1) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
+  NETLIST=build/$(1)/synth.v SDC_FILE=constraints/$(1).func.sdc \
+  MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS_SLOW="$($(1)_MACRO_LIBS_SLOW)" MACRO_LIBS_FAST="$($(1)_MACRO_LIBS_FAST)" \
+  MACRO_LIBS_TYPICAL="$($(1)_MACRO_LIBS_TYPICAL)" \
+  MACRO_HALO=$($(1)_MACRO_HALO) MAX_ROUTING_LAYER=$($(1)_MAX_ROUTING_LAYER) PLACE_DENSITY=$($(1)_PLACE_DENSITY)
+
+# A stage reruns when the hash of its inputs and settings changes, whatever the files' dates say.
+define hash
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define level_rules
+build/$(1)/synth.hash: FORCE
+	$$(call hash,$$($(1)_SYNTH_INPUTS),$(DONT_USE_CELLS) $$($(1)_MACRO_LEFS))
+
+build/$(1)/synth.v: $$(filter build/%,$$($(1)_SYNTH_INPUTS)) build/$(1)/synth.hash
+	rm -rf build/$(1)/orfs
+	$$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk NUM_CORES=$(NUM_CORES) \
+	  "DONT_USE_CELLS=$(DONT_USE_CELLS)" synth > build/$(1)/synth.log 2>&1 || { tail -20 build/$(1)/synth.log; exit 1; }
+	cp build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@
+
+build/$(1)/floorplan.hash: FORCE
+	$$(call hash,build/$(1)/synth.v constraints/$(1).func.sdc flow/scripts/load.tcl flow/scripts/floorplan.tcl \
+	  flow/$(1)/floorplan.tcl $$($(1)_MACRO_LEFS),$$(call stage_env,$(1)))
+build/$(1)/scan.hash: FORCE
+	$$(call hash,build/$(1)/floorplan.odb flow/scripts/scan.tcl,$$(call stage_env,$(1)))
+build/$(1)/tapcell.hash: FORCE
+	$$(call hash,build/$(1)/scan.odb flow/scripts/tapcell.tcl,$$(call stage_env,$(1)))
+build/$(1)/pdn.hash: FORCE
+	$$(call hash,build/$(1)/tapcell.odb flow/scripts/pdn.tcl flow/$(1)/pdn.tcl,$$(call stage_env,$(1)))
+build/$(1)/place.hash: FORCE
+	$$(call hash,build/$(1)/pdn.odb flow/scripts/place.tcl,$$(call stage_env,$(1)))
+
+# the previous stage comes first, so that the hash reads its fresh output
+build/$(1)/floorplan.odb: build/$(1)/synth.v build/$(1)/floorplan.hash
+build/$(1)/scan.odb: build/$(1)/floorplan.odb build/$(1)/scan.hash
+build/$(1)/tapcell.odb: build/$(1)/scan.odb build/$(1)/tapcell.hash
+build/$(1)/pdn.odb: build/$(1)/tapcell.odb build/$(1)/pdn.hash
+build/$(1)/placed.odb: build/$(1)/pdn.odb build/$(1)/place.hash
+
+build/$(1)/floorplan.odb build/$(1)/scan.odb build/$(1)/tapcell.odb build/$(1)/pdn.odb build/$(1)/placed.odb:
+	$$(call stage_env,$(1)) $(OPENROAD) flow/scripts/$$(patsubst placed,place,$$(basename $$(@F))).tcl \
+	  > build/$(1)/$$(basename $$(@F)).log 2>&1 || { tail -20 build/$(1)/$$(basename $$(@F)).log; exit 1; }
+
+build/$(1)/reports/place_summary.txt: build/$(1)/placed.odb flow/scripts/report.tcl
+	$$(call stage_env,$(1)) $(OPENROAD) flow/scripts/report.tcl > build/$(1)/report.log 2>&1 || { tail -20 build/$(1)/report.log; exit 1; }
+
+build/$(1)/placed.png: build/$(1)/placed.odb flow/scripts/picture.py
+	PICTURE_LEFS="$(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $$(abspath $$($(1)_MACRO_LEFS))" PICTURE_DEF=build/$(1)/placed.def PICTURE_PNG=$$@ klayout -zz -r flow/scripts/picture.py
+
+synth-$(1): build/$(1)/synth.v
+floorplan-$(1): build/$(1)/floorplan.odb
+scan-$(1): build/$(1)/scan.odb
+tapcell-$(1): build/$(1)/tapcell.odb
+pdn-$(1): build/$(1)/pdn.odb
+place-$(1): build/$(1)/placed.odb build/$(1)/placed.png build/$(1)/reports/place_summary.txt
+.PHONY: synth-$(1) floorplan-$(1) scan-$(1) tapcell-$(1) pdn-$(1) place-$(1)
+endef
+$(foreach level,pipit_fft pipit_agc,$(eval $(call level_rules,$(level))))
+
+synth: synth-pipit_fft synth-pipit_agc
+place: place-pipit_fft place-pipit_agc
+$(foreach stage,$(STAGES),$(eval $(stage): $(stage)-pipit_fft $(stage)-pipit_agc))
+
+# partition views for the top, one session a corner
+PIPIT_FFT_VIEWS = build/pipit_fft/views/pipit_fft.lef build/pipit_fft/views/pipit_fft_slow.lib \
+                  build/pipit_fft/views/pipit_fft_typical.lib build/pipit_fft/views/pipit_fft_fast.lib
+build/pipit_fft/views.hash: FORCE
+	$(call hash,build/pipit_fft/placed.odb flow/scripts/views.tcl constraints/pipit_fft.func.sdc,$(call stage_env,pipit_fft))
+$(PIPIT_FFT_VIEWS) &: build/pipit_fft/placed.odb build/pipit_fft/views.hash
+	mkdir -p build/pipit_fft/views
+	for corner in slow typical fast; do \
+	  $(call stage_env,pipit_fft) VIEW_CORNER=$$corner $(OPENROAD) flow/scripts/views.tcl \
+	    > build/pipit_fft/views_$$corner.log 2>&1 || { tail -20 build/pipit_fft/views_$$corner.log; exit 1; }; \
+	done
+views: $(PIPIT_FFT_VIEWS)
+
+# checks
+print-env-%:
+	@echo 'export $(call stage_env,$*)'
+
+ci-flow:
+	scripts/ci_flow.sh
+
+check-floorplan: check-floorplan-pipit_fft
+
+check-floorplan-%: build/%/placed.odb
+	$(call stage_env,$*) $(OPENROAD) scripts/check_floorplan.tcl
+
+# a placed partition with a turned macro, a flop that is not a scan flop and a pin on the wrong edge;
+# the check must fail on it and name all three
+check-floorplan-bad: build/pipit_fft/placed.odb
+	$(call stage_env,pipit_fft) $(OPENROAD) tests/cases/floorplan_bad/make_bad.tcl > build/flow/floorplan_bad.log 2>&1
+	! $(call stage_env,pipit_fft) CHECK_ODB=build/flow/floorplan_bad/placed.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	  > build/flow/floorplan_bad/check.log 2>&1
+	grep "^FAIL" build/flow/floorplan_bad/check.log
+	grep -q "^FAIL macro .* is turned R180" build/flow/floorplan_bad/check.log
+	grep -q "^FAIL flop .* is not a scan flop" build/flow/floorplan_bad/check.log
+	grep -q "^FAIL pin fft_in_start is not on the left edge" build/flow/floorplan_bad/check.log
+
+# continuous integration: testbench, mutants, the partition through placement and the early checks
+ci:
+	scripts/ci.sh
+.PHONY: ci

@@ -1,0 +1,323 @@
+Pipit-AGC floorplan
+===================
+
+The block is a 2:1 rectangle, long side west to east, laid out in three
+regions that follow the data flow: a west band with the input, detection,
+compensation, feed and ring logic, the hardened FFT partition ``u_fft`` in the
+middle, and an east band with the power, classification and exponent units
+and their ten macros. Samples enter on the west edge and leave on the east
+edge, so the 256-bit sample bus and the ring run the length of the block once.
+
+Outline
+-------
+
+The outline is set by one number, the die width in
+``flow/pipit_agc/floorplan.tcl``; the height is half of it. It is sized so that
+all standard cells of both levels and all 22 SRAMs fill about 56% of the core,
+and it is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - 22 SRAMs (macro outlines)
+     - 16,733
+   * - partition cells after scan and placement
+     - 6,988
+   * - top cells after scan and placement
+     - 6,414
+   * - total
+     - 30,135
+
+At 56% this needs about 53,800 um2 of core. The outline is 330 x 165 um
+(54,450 um2 of die, 53,375 um2 of core), which gives 56.5%. The first estimate
+of 290 x 145 um assumed 26,000 partition cells and 24,000 top cells. The first
+synthesis gave about 45,000 partition cells (6,200 um2 before scan) and 41,000
+top cells, nearly twice those figures, so the outline grew by 40 um in width.
+The cell areas include the scan flops, the repair buffers and about 16,000 tie
+cells. Of these, 10,828 hold the scan inputs low until the chains are stitched,
+so the utilization falls by about one point once the chains replace them. The
+die and core edges are 1.08 um apart (four rows).
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Contents
+   * - west band
+     - 1.1 to 40.3
+     - full height
+     - input registers, detectors and gain commands, compensation and the west
+       station, feed, ring with its entry and exit registers and register file
+   * - partition ``u_fft``
+     - 40.3 to 230.3
+     - 1.9 to 163.2
+     - FFT stages 1 to 10 and their 12 macros
+   * - east band
+     - 230.4 to 328.9
+     - full height
+     - accumulator, history and exponent macros with their units, the east
+       stations of the sample, configuration and event buses
+
+The west band is 39 um wide. Its units (detectors, compensation, feed, ring and
+the west station) hold about 3,900 um2 of the top's 6,400 um2 of cells, which
+fill it to about 60%. The east band holds the other 2,400 um2 beside its ten
+macros. The bands are not fenced, so the placer assigns each cell to a band by
+wirelength alone. The ring's exit register
+belongs to the ring unit, so ``ring_out`` crosses the partition on M6 and M7
+from the west band, which its 10 ns clock and 4.0 ns budget allow. The
+partition keeps a 1.9 um margin to the north and south die edges for the top's
+rows and pins.
+
+Partition
+---------
+
+The partition is 190 x 161.24 um. Its height is the top's less the two
+margins, and its core holds 589 rows. The width follows from its macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Width (um)
+   * - seven 256x128 columns (stages 1 to 3)
+     - 117.04
+   * - two-port column (stages 5 to 8)
+     - 8.36
+   * - four butterfly channels of 15.6 um
+     - 62.4
+   * - core margins
+     - 2.16
+   * - total
+     - 190.0
+
+Every delay-line macro sits flush with the north core edge, so that no short
+rows remain above it. The macros form facing pairs, the west one mirrored (MY)
+and the east one unturned (R0), so that both rows of left-edge M4 pins face the
+channel between them. A mirrored macro and the unturned one west of it stand
+back to back with no gap. From west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Macro
+     - Orientation
+     - Faces
+   * - 1
+     - stage 1 bank 0 (256x128)
+     - MY
+     - channel 1
+   * - 2
+     - stage 1 bank 1 (256x128)
+     - R0
+     - channel 1
+   * - 3
+     - stage 1 bank 2 (256x128)
+     - MY
+     - channel 2
+   * - 4
+     - stage 1 bank 3 (256x128)
+     - R0
+     - channel 2
+   * - 5
+     - stage 2 bank 0 (256x128)
+     - MY
+     - channel 3
+   * - 6
+     - stage 2 bank 1 (256x128)
+     - R0
+     - channel 3
+   * - 7
+     - stage 3 (256x128), stage 4 (256x64) abutting below it
+     - MY
+     - channel 4
+   * - 8
+     - stages 5 (128x64), 6 and 7 (64x64), 8 (32x46), stacked from the north
+       at the east core edge
+     - R0
+     - channel 4
+
+The plan put stages 1 to 4 in four facing pairs with the small two-port macros
+at the east end. In 190 um that needs eight 16.72 um columns and a ninth narrow
+one, and leaves four channels of about 11 um for the pins of two facing macros
+(about 270 each), their hold buffers and the taps. Stage 4 (42 um tall)
+therefore sits under stage 3 in column 7, and the four
+two-port macros stack in one narrow column at the east edge facing stage 3 and
+stage 4 across channel 4. The data still flows west to east: stage 4 reads into
+channel 4, stage 5 is at the north end of column 8 and stage 8 at its south
+end, next to the output corner.
+
+Below the delay lines a strip 75 um tall runs the full width. It holds the
+butterflies, twiddle multipliers and interface registers of each stage under
+its own macros, and carries every west-to-east signal of the partition, since
+M5 is the only routing layer over the macros. Under column 7 the strip narrows
+to the 33 um below stage 4. East of column 7 and south of the two-port stack,
+a region 52 um tall holds stages 9 and 10 and the output registers.
+
+Each delay-line read is captured in the cycle after it is issued, through the
+bank select, by registers that the placer puts in the channel below the
+macro's read pins. Stage 1's bank select joins channels 1 and 2.
+
+Keep-outs
+---------
+
+Every macro has a 1.08 um keep-out (four rows, 20 sites) on each side, in
+which rows are cut and no cell is placed. Taps are placed every 25 um in every
+row and at each row end, so that every cell lies within the well-tap distance
+of 30 um. Channels of 15.6 um keep 13.4 um of rows between the keep-outs, each
+with a tap at both ends.
+
+Macro origins lie on the 48 nm M4 track pitch in y, so that every macro pin
+meets an M4 track, and on the 54 nm site grid in x. At the top, the partition
+and the band macros are placed on a 192 nm grid, which is a multiple of the M4
+to M7 pitches.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Top pins
+     - Partition pins
+   * - west
+     - ``din_*``, ``sym_strobe``, ``ring_in_*``, ``ring_clk``, ``ring_rst_n``
+     - ``fft_in_*``, ``clk``, ``rst``, ``scan_en``, ``scan_in``, below the
+       delay lines
+   * - south
+     - ``gcmd_*``, ``clk``, ``rst_n``, within the west band
+     -
+   * - east
+     - ``dout_*``, ``exp_*``, ``ring_out_*``
+     - ``fft_out_*``, ``scan_out``, below the two-port stack
+   * - north
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     -
+
+Pins on the west and east edges are on M4 and pins on the north and south
+edges on M5, at least one track apart at the top and two at the partition. The
+partition's clock, reset and scan pins enter on its west edge with the feed,
+because the north edge is taken by macros. The partition's feed pins face the
+feed registers in the west band, and its output pins face the power unit at
+the south end of the accumulator columns. Every partition port is registered
+inside, so the partition's constraints leave 565 ps (60% of the cycle) of each
+port path to the top, and 4.0 ns in shift mode.
+
+East band
+---------
+
+The six 128x64 accumulator macros stand in two columns of three along the
+partition's east edge, flush with the north core edge: the west column
+mirrored against the partition, the east column unturned, with a 9 um channel
+for the power unit's read-modify-write logic between their pins. The three
+256x64 history macros form a column further east, facing the classifier logic
+between it and the accumulators. The 64x256 exponent table stands back to back
+with the history column at the north edge, mirrored, with its pins toward the
+exponent logic and the ``exp_`` pins on the east edge. The south part of the
+band, below the accumulator columns (about 62 um tall), holds the power unit's
+front end beside the partition's outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - x (um)
+     - Width (um)
+   * - accumulators, west (MY)
+     - 230.4
+     - 8.36
+   * - power channel
+     - 238.8
+     - 9.1
+   * - accumulators, east (R0)
+     - 247.9
+     - 8.36
+   * - classifier channel
+     - 256.2
+     - 8.9
+   * - history (R0)
+     - 265.2
+     - 16.72
+   * - exponent table (MY)
+     - 282.0
+     - 33.25
+   * - exponent logic and east pins
+     - 315.3
+     - 13.6
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Use
+   * - partition
+     - M1, M2
+     - rails on every row (18 nm, 0.54 um pitch)
+   * - partition
+     - M5
+     - straps of 0.12 um, VDD and VSS 0.072 um apart, 5.4 um pitch, over
+       logic and macros (they land on the macros' M4 rails); these are the
+       partition's supply pins
+   * - top
+     - M1, M2, M5
+     - as in the partition, in the bands only
+   * - top
+     - M8, M9
+     - mesh of 1.6 um straps at 20 um pitch over the whole die, supply pins on
+       M9, via stacks from M8 to the band straps and to the partition's M5
+       pins
+
+The M5 straps take 0.31 um of every 5.4 um (6%) of M5. Via arrays from M5 to M8
+and from M8 to M9 are drawn with cut pitches of 78 nm and 114 nm, because the
+default arrays break the cut spacing rules above M6.
+
+Clocks
+------
+
+``clk`` enters at the south edge of the west band. At the top, its tree feeds
+the west band, the partition's ``clk`` pin on its west edge and the east band.
+Inside the partition, one tree runs from the ``clk`` pin along the south strip
+and up the channels. The tree builder would put the SRAM clock pins on a macro
+tree of their own, so they are to be hung on the register tree once it is
+built, and a macro is then clocked with the registers that it feeds.
+``ring_clk`` enters on the west edge and reaches only the ring in the west
+band. Placement is timed with ideal clocks, and the partition's timing views
+are written from its placed database, so they carry no clock insertion delay
+yet.
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Partition
+     - Top
+   * - M1
+     - rails
+     - rails
+   * - M2 to M4
+     - signals, M4 pins
+     - signals, M4 pins on the west and east edges
+   * - M5
+     - signals, supply straps and pins
+     - signals, band straps, pins on the north and south edges
+   * - M6, M7
+     - not used
+     - signals, the buses across the partition on M6
+   * - M8, M9
+     - not used
+     - supply mesh only, supply pins on M9

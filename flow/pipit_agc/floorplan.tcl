@@ -1,0 +1,76 @@
+# outline, a 2:1 rectangle sized by its width
+set die_width 330.0
+set die_height [expr {$die_width / 2}]
+set margin 1.08
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+set core [[ord::get_db_block] getCoreArea]
+set core_right [expr {[$core xMax] / 1000.0}]
+set core_top [expr {[$core yMax] / 1000.0}]
+
+proc macros_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc size_of {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  return [list [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}]]
+}
+
+# origins on a 192 nm grid keep every pin on the tracks of M4 to M7; x rounds up and y down, so that
+# macros placed west to east and north to south never overlap
+proc place_at {name x y orientation} {
+  set x [expr {ceil($x / 0.192 - 1e-6) * 0.192}]
+  set y [expr {floor($y / 0.192 + 1e-6) * 0.192}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  return [list $x $y]
+}
+
+set partition [macros_of pipit_fft]
+set accumulators [macros_of fakeregfile_128x64]
+set history [macros_of fakeram_256x64]
+set table [macros_of fakeram7_64x256]
+if {[llength $partition] != 1 || [llength $accumulators] != 6 || [llength $history] != 3 || [llength $table] != 1} {
+  error "expected 1 + 6 + 3 + 1 macros, found [llength $partition] + [llength $accumulators] + [llength $history] + [llength $table]"
+}
+
+# partition between the bands, centred in height
+set west_band 40.32
+lassign [size_of $partition] fft_width fft_height
+lassign [place_at $partition $west_band [expr {($die_height - $fft_height) / 2 + 0.1}] R0] fft_x fft_y
+set east_band [expr {$fft_x + $fft_width}]
+
+# accumulators in two columns of three along the partition, pins facing the channel between them
+set channel 9.0
+lassign [size_of [lindex $accumulators 0]] acc_width acc_height
+set y $core_top
+foreach {west east} $accumulators {
+  lassign [place_at $west $east_band [expr {$y - $acc_height}] MY] x y
+  place_at $east [expr {$x + $acc_width + $channel}] $y R0
+}
+
+# history column facing the classifier channel, exponent table back to back with it, pins toward the east pins
+lassign [size_of [lindex $history 0]] history_width history_height
+set history_x [expr {$east_band + 2 * $acc_width + 2 * $channel}]
+set y $core_top
+foreach name $history {
+  lassign [place_at $name $history_x [expr {$y - $history_height}] R0] history_x y
+}
+lassign [size_of $table] table_width table_height
+place_at $table [expr {$history_x + $history_width}] [expr {$core_top - $table_height}] MY
+
+# pins
+set south_end [expr {$west_band - 2}]
+set_io_pin_constraint -region left:* -pin_names {din_* sym_strobe ring_in_* ring_clk ring_rst_n}
+set_io_pin_constraint -region bottom:2-$south_end -pin_names {gcmd_* clk rst_n}
+set_io_pin_constraint -region right:* -pin_names {dout_* exp_* ring_out_*}
+set_io_pin_constraint -region top:* -pin_names {scan_en test_mode scan_in* scan_out*}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks
