@@ -45,6 +45,24 @@ module pipit_agc
     .reset     (rst)
   );
 
+  // core reset copies for the bands, so that no single net reaches the
+  // whole die in one cycle; ports that the reset must hold in its first
+  // cycles stay on the synchronizer's own output
+  logic rst_west;
+  logic rst_east;
+
+  pipit_station #(.WIDTH(1)) u_reset_west (
+    .clk (clk),
+    .d   (rst),
+    .q   (rst_west)
+  );
+
+  pipit_station #(.WIDTH(1)) u_reset_east (
+    .clk (clk),
+    .d   (rst),
+    .q   (rst_east)
+  );
+
   pipit_reset_sync u_ring_reset (
     .clk       (ring_clk),
     .reset_n   (ring_rst_n),
@@ -67,7 +85,7 @@ module pipit_agc
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst_west),
     .scan_en        (scan_en),
     .config_active  (config_active),
     .sticky_clear   (sticky_clear),
@@ -141,7 +159,7 @@ module pipit_agc
 
   pipit_comp u_comp (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (rst_west),
     .scan_en           (scan_en),
     .gain_table        (config_active.gain_table),
     .beat_valid        (beat_valid),
@@ -190,7 +208,7 @@ module pipit_agc
 
   pipit_feed u_feed (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (rst_west),
     .scan_en           (scan_en),
     .fft_scale         (config_active.fft_scale),
     .comp_valid        (comp_valid),
@@ -259,7 +277,7 @@ module pipit_agc
 
   pipit_power u_power (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (rst_east),
     .scan_en           (scan_en),
     .fft_out_valid     (fft_out_valid),
     .fft_out_start     (fft_out_start),
@@ -290,7 +308,7 @@ module pipit_agc
 
   pipit_classify u_classify (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst_east),
     .scan_en        (scan_en),
     .config_active  (config_east),
     .pass_read      (pass_read),
@@ -308,11 +326,18 @@ module pipit_agc
     .table_tag      (table_tag)
   );
 
+  // the exponent port follows the synchronizer's own output, one cycle
+  // ahead of the east band's reset copy
   logic exp_overrun;
+  logic exponent_valid;
+  logic exponent_last;
+
+  assign exp_valid = exponent_valid & !rst;
+  assign exp_last = exponent_last & !rst;
 
   pipit_exponent u_exponent (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (rst_east),
     .scan_en      (scan_en),
     .table_valid  (table_valid),
     .table_first  (table_first),
@@ -320,10 +345,10 @@ module pipit_agc
     .table_data   (table_data),
     .table_tag    (table_tag),
     .symbol_count (symbol_count_east),
-    .exp_valid    (exp_valid),
-    .exp_last     (exp_last),
+    .exp_valid    (exponent_valid),
+    .exp_last     (exponent_last),
     .exp_data     (exp_data),
-    .exp_ready    (exp_ready),
+    .exp_ready    (exp_ready & !rst),
     .sticky_clear (sticky_clear_east),
     .exp_overrun  (exp_overrun)
   );
@@ -334,7 +359,7 @@ module pipit_agc
 
   pipit_station #(.WIDTH(3 + ANTENNAS + SYMBOL_TAG_WIDTH)) u_class_west (
     .clk (clk),
-    .d   ({class_done_east & !rst, class_blockers_east, class_tag_east, exp_overrun, symbol_dropped}),
+    .d   ({class_done_east & !rst_east, class_blockers_east, class_tag_east, exp_overrun, symbol_dropped}),
     .q   ({class_done_west, class_blockers_west, class_tag_west, exp_overrun_west, symbol_dropped_west})
   );
 

@@ -25,11 +25,10 @@ module pipit_comp
 );
 
   localparam int PAIRS = ANTENNAS / 2;
-  localparam int PAIR_WIDTH = 4 * SAMPLE_WIDTH;
+  localparam int LANES = 4;
+  localparam int PAIR_WIDTH = LANES * SAMPLE_WIDTH;
 
   // pair schedule
-  // pair 0 is taken straight from the inputs in the beat's own cycle and
-  // pairs 1 to 3 from the hold register in the three cycles after it.
   // phase[k] is the beat delayed by k + 1 cycles
   logic [4:0] phase;
 
@@ -42,10 +41,68 @@ module pipit_comp
     end
   end
 
-  // hold register
+  // shift select
+  // high in the three cycles after a beat, in which the pair queue moves up
+  // by one pair. It is decoded a cycle early, and every lane and the index
+  // queue have their own copy, so that each copy drives only nearby muxes.
+  // The keep stops synthesis from merging the copies.
+  logic shift_next;
+  logic index_shift;
+
+  assign shift_next = beat_valid | phase[0] | phase[1];
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (rst) begin
+      index_shift <= 1'b0;
+    end
+    else begin
+      index_shift <= shift_next;
+    end
+  end
+
+  // pair queue
+  // a beat loads all four pairs, and pair p reaches the head p cycles later,
+  // so the head feeds the multipliers without a select in front of them
+  logic queue_clk;
+  logic [7:0] queue_index [1:PAIRS-1];
+  logic [7:0] head_index;
+  logic [11:0] head_factor [2];
+
+  pipit_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (beat_valid | phase[0] | phase[1] | phase[2] | rst),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  // gain lookup
+  // the factors of the pair that enters the head are looked up in the same
+  // cycle, from the beat for pair 0 and from the index queue for the others
+  always_comb begin
+    if (index_shift) begin
+      head_index = queue_index[1];
+    end
+    else begin
+      head_index = beat_gain_index[7:0];
+    end
+  end
+
+  always_ff @(posedge queue_clk) begin
+    for (int p = 1; p < PAIRS - 1; p++) begin
+      if (index_shift) begin
+        queue_index[p] <= queue_index[p+1];
+      end
+      else begin
+        queue_index[p] <= beat_gain_index[8*p +: 8];
+      end
+    end
+    queue_index[PAIRS-1] <= beat_gain_index[8*(PAIRS-1) +: 8];
+    head_factor[0] <= gain_table[head_index[3:0]];
+    head_factor[1] <= gain_table[head_index[7:4]];
+  end
+
+  // sideband hold
   logic hold_clk;
-  logic [PAIR_WIDTH-1:0] hold_data [1:PAIRS-1];
-  logic [7:0] hold_index [1:PAIRS-1];
   logic hold_strobe;
   logic hold_body;
   logic hold_window_start;
@@ -60,10 +117,6 @@ module pipit_comp
   );
 
   always_ff @(posedge hold_clk) begin
-    for (int p = 1; p < PAIRS; p++) begin
-      hold_data[p] <= beat_data[PAIR_WIDTH*p +: PAIR_WIDTH];
-      hold_index[p] <= beat_gain_index[8*p +: 8];
-    end
     hold_strobe <= beat_strobe;
     hold_body <= beat_body;
     hold_window_start <= beat_window_start;
@@ -71,55 +124,46 @@ module pipit_comp
     hold_tag <= beat_tag;
   end
 
-  // operand select and factor lookup
-  logic pipe_clk;
-  logic [PAIR_WIDTH-1:0] pair_data;
-  logic [7:0] pair_index;
-  logic [SAMPLE_WIDTH-1:0] operand_sample [4];
-  logic [11:0] operand_factor [2];
+  // lanes, I and Q of two antennas
+  logic product_clk;
+  logic [SAMPLE_WIDTH-1:0] product [LANES];
 
-  pipit_clock_gate u_pipe_gate (
+  pipit_clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (beat_valid | phase[0] | phase[1] | phase[2] | phase[3] | rst),
+    .enable      (phase[0] | phase[1] | phase[2] | phase[3] | rst),
     .test_enable (scan_en),
-    .gated_clk   (pipe_clk)
+    .gated_clk   (product_clk)
   );
 
-  always_comb begin
-    if (phase[0]) begin
-      pair_data = hold_data[1];
-      pair_index = hold_index[1];
-    end
-    else if (phase[1]) begin
-      pair_data = hold_data[2];
-      pair_index = hold_index[2];
-    end
-    else if (phase[2]) begin
-      pair_data = hold_data[3];
-      pair_index = hold_index[3];
-    end
-    else begin
-      pair_data = beat_data[PAIR_WIDTH-1:0];
-      pair_index = beat_gain_index[7:0];
-    end
-  end
+  for (genvar m = 0; m < LANES; m++) begin : g_lane
+    logic shift;
+    logic [SAMPLE_WIDTH-1:0] queue [PAIRS];
 
-  always_ff @(posedge pipe_clk) begin
-    for (int m = 0; m < 4; m++) begin
-      operand_sample[m] <= pair_data[SAMPLE_WIDTH*m +: SAMPLE_WIDTH];
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) begin
+        shift <= 1'b0;
+      end
+      else begin
+        shift <= shift_next;
+      end
     end
-    operand_factor[0] <= gain_table[pair_index[3:0]];
-    operand_factor[1] <= gain_table[pair_index[7:4]];
-  end
 
-  // multipliers, I and Q of two antennas
-  logic [SAMPLE_WIDTH-1:0] product [4];
+    always_ff @(posedge queue_clk) begin
+      for (int p = 0; p < PAIRS - 1; p++) begin
+        if (shift) begin
+          queue[p] <= queue[p+1];
+        end
+        else begin
+          queue[p] <= beat_data[PAIR_WIDTH*p + SAMPLE_WIDTH*m +: SAMPLE_WIDTH];
+        end
+      end
+      queue[PAIRS-1] <= beat_data[PAIR_WIDTH*(PAIRS-1) + SAMPLE_WIDTH*m +: SAMPLE_WIDTH];
+    end
 
-  for (genvar m = 0; m < 4; m++) begin : g_multiplier
     pipit_comp_multiplier u_multiplier (
-      .clk     (pipe_clk),
-      .sample  (operand_sample[m]),
-      .factor  (operand_factor[m / 2]),
+      .clk     (product_clk),
+      .sample  (queue[0]),
+      .factor  (head_factor[m / 2]),
       .product (product[m])
     );
   end
