@@ -599,10 +599,13 @@ Resets
        has not begun is lost
 
 Both resets are asserted asynchronously at the pin and reach their logic
-through a two-flip-flop synchronizer. While a reset is asserted, and for the
-two edges after its pin rises, the ports behind it accept nothing: beats,
-``exp_ready`` and ring words are ignored and the outputs of that domain are
-low. The first beat or ring word accepted is the one sampled at the third
-rising edge of its clock after the pin rises. After a core reset the clear
+through a two-flip-flop synchronizer, so each takes effect two edges of its
+clock after the pin changes. From the third rising edge after the pin falls
+to the second after it rises, the ports behind it accept nothing: beats,
+``exp_ready`` and ring words are ignored. The outputs of that domain are low
+from the fourth edge after the fall to the third after the rise. The first
+beat or ring word accepted is the one sampled at the third rising edge of
+its clock after the pin rises. With ``test_mode`` high both resets come
+straight from their pins, without the synchronizer. After a core reset the clear
 pass of the group sums takes 114 cycles and ends long before the first
 window reaches it.

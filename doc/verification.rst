@@ -109,9 +109,13 @@ apart, and each CP repeats the tail of the body that follows it.
        tone at bin 450 (group 320) on antennas 2 and 5. Clipping bursts in
        symbol 2 cause attacks on antennas 1, 3 and 6, and one at body sample
        4070 of symbol 3 gives ``cp`` 2. Quiet stretches give releases on
-       antennas 0 and 5, and the blocker flags of symbol ``n - 2`` hold off
-       releases on antennas 2 and 5 (the blocker on antenna 5 is removed in
-       symbol 3, so its release returns in symbol 5). Antenna 0 reaches index
+       antennas 0, 2 and 5, which the blocker flags of symbol ``n - 2``
+       allow or hold off. The blocker tone is removed from antenna 2 in
+       symbol 2 and from antenna 5 in symbol 3, so antenna 2 releases in
+       symbol 4 alone and antenna 5 releases in symbol 2, before any flags
+       are in use, and again in symbol 5. These two releases fall 300
+       samples after the strobe that clears the flag, so flags that arrive
+       late hold them back. Antenna 0 reaches index
        15 by a clamped release, after which a due release issues nothing.
        PRBs 196 to 208 rise from symbol 4, which the history flags as
        jammers. The exponents spread over 0 to 15.
@@ -121,6 +125,10 @@ apart, and each CP repeats the tail of the body that follows it.
      - Traffic as in ``workload`` for the testbench's beat spacings of 8
        and 9 cycles and its gaps. ``ATTACK_COUNT`` is 0, which acts as 1, so
        the first near-clip sample of a burst attacks on antennas 0, 3 and 6.
+       Antennas 2, 5 and 6 are quiet from the first landing, apart from
+       loud samples on I and then on Q, 1,200 samples apart, as in
+       ``reset_ring``. Antennas 2 and 5 release 1,500 samples after their
+       last loud sample, and antenna 6 after its attack has landed.
    * - ``r2_tones``
      - 4
      - 16,832
@@ -158,7 +166,10 @@ apart, and each CP repeats the tail of the body that follows it.
        ``exp.hex`` holds every classified symbol's table. The testbench
        expects the table that arrives during the stall to be missing and
        ``EXP_OVERRUN`` to be set. ``ATTACK_WINDOW`` is 0, so four near-clip
-       samples 700 samples apart on antenna 1 still attack.
+       samples 700 samples apart on antenna 1 still attack. The landing
+       offset is 0, and a trigger at body sample 4070 of symbol 2 on antenna
+       3 gives ``cp`` 2, so its step passes the first CP start and lands on
+       the second, at CP sample 0.
    * - ``reset_core``
      - 5
      - 20,332
@@ -174,15 +185,24 @@ apart, and each CP repeats the tail of the body that follows it.
        stale history would flag).
    * - ``reset_ring``
      - 3
-     - 12,608
+     - 16,880
      - A ring reset of 8 ``ring_clk`` cycles at body sample 2000 of symbol
        2 (event kind 2). Every core output is as without the reset.
        ``MIN_LEAD`` is 0, which acts as 1, so with the landing offset of 32 a
        trigger at CP sample 31 lands on the next sample (``cp`` 0) and one at
-       CP sample 32 waits for the next CP (``cp`` 1).
+       CP sample 32 waits for the next CP (``cp`` 1). That CP is 4,400
+       samples long (``t`` up to 8,495) and gives no second CP start, so the
+       steps waiting with ``cp`` 1 must not land in it. A trigger at its
+       sample 4,300 gives ``cp`` 1. Antennas 0, 1, 3, 4 and 7 are quiet from the first landing.
+       Every 1,200 samples a sample one above ``RELEASE_THRESHOLD`` comes on
+       I alone or Q alone, in turn and with both signs, and 300 samples later
+       one exactly at the threshold, which is not loud. Either component
+       alone would leave 2,400 quiet samples, so each of these antennas
+       releases only 1,500 samples after its last loud sample, in the long
+       CP.
    * - ``strobe_errors``
-     - 7
-     - 22,076
+     - 8
+     - 22,776
      - The strobe sequence below, with attacks whose landings cross the
        errors.
    * - ``scale_change``
@@ -200,30 +220,37 @@ The ``strobe_errors`` sequence (CP 128 unless given):
      - Samples
      - Outcome
    * - 1
+     - 700, early strobe in window 1
+     - abandoned, nothing added, no clear pass
+   * - 2
      - 4,096
      - table
-   * - 2
-     - 600, early strobe in window 1 while symbol 1 still drains
-     - abandoned, nothing added, no clear pass
    * - 3
+     - 600, early strobe in window 1 while symbol 2 still drains
+     - abandoned, nothing added, no clear pass
+   * - 4
      - 4,096, then a CP of 2,000 (missing strobe)
      - table
-   * - 4
+   * - 5
      - 2,600, early strobe after windows 1 and 2
      - abandoned after windows were added, clear pass
-   * - 5
+   * - 6
      - 4,096, then a CP of 100
      - table
-   * - 6
+   * - 7
      - 200, starts after the short CP
      - abandoned from its start, no table
-   * - 7
+   * - 8
      - 4,096
      - table
 
-An attack in symbol 2 and one in symbol 4 wait for the next CP start, which
-the early strobes do not give, so they land in the CPs after symbols 3 and 5.
-An attack late in the 2,000-sample CP lands in the short CP after symbol 5.
+Symbols 1 and 3 are abandoned while their first window is still in the FFT,
+so that window leaves it after the next symbol has started and must be
+ignored. Their counts, 1 and 3, differ in bit 1. The absolute command after
+reset waits for a CP start, which the early strobe that starts symbol 2 does
+not give, so it lands in the CP after symbol 2. In the same way an attack in
+symbol 3 and one in symbol 5 land in the CPs after symbols 4 and 6. An attack
+late in the 2,000-sample CP lands in the short CP after symbol 6.
 
 Vector files
 ------------
@@ -467,7 +494,7 @@ Checks
      - from the end of the first reset, no valid output and no data under a
        valid is unknown (``$isunknown``)
 
-A run fails at the first 20 failures or at its end. The reset timing above
+A run stops at its 20th failure. The reset timing above
 follows from the two-flip-flop synchronizer of each reset: the logic is held
 in reset at an edge when the pin was low two edges before it. A beat or word
 sampled in the first two edges after the pin falls can still be taken, and

@@ -16,6 +16,7 @@ A = pm.ADDRESS
 NR_FIRST_CP = 352
 NR_CP = 288
 SHORT_CP = 128
+LONG_CP = 4400
 NEAR_CLIP = 30000
 
 
@@ -242,6 +243,16 @@ def loud_tick(stream, beat, antennas, level=12000):
     stream.signal[beat, antennas] = level
 
 
+def loud_ticks(stream, first, last, antenna, threshold, spacing=1200):
+    """I-only and Q-only samples just above the release threshold in turn, and
+    samples exactly at it between them. Either component alone would leave a
+    quiet gap of twice the spacing."""
+    for k, beat in enumerate(range(first + spacing // 2, last, spacing)):
+        value = (threshold + 1) * (1 if k % 4 < 2 else -1)
+        stream.signal[beat, antenna] = value if k % 2 == 0 else 1j * value
+        stream.signal[beat + spacing // 4, antenna] = -threshold if k % 2 == 0 else 1j * threshold
+
+
 def case_workload(verbose):
     symbols = [(pm.BODY, NR_CP)] * 4 + [(pm.BODY, 0)]
     stream, rng, blocker = traffic_stream(11, NR_FIRST_CP, symbols)
@@ -263,9 +274,10 @@ def case_workload(verbose):
     for a, first_symbol in ((0, 2), (2, 2), (5, 1)):
         start = stream.starts[first_symbol] - NR_CP
         stream.signal[start:, a] *= 0.05
+    blocker[stream.body(1), 2] = 0
     blocker[stream.body(2), 5] = 0
     for symbol in (3, 4):
-        loud_tick(stream, stream.starts[symbol] - 1, [2, 5])
+        loud_tick(stream, stream.starts[symbol] - 1200, [2, 5])
     stream.signal += blocker
 
     config = traffic_config(STEPS=steps(3, 2))
@@ -275,9 +287,16 @@ def case_workload(verbose):
 def case_stalls(verbose):
     symbols = [(pm.BODY, NR_CP)] * 2 + [(pm.BODY, 0)]
     stream, rng, blocker = traffic_stream(12, 100, symbols)
+
+    # quiet from the first landing with loud samples on one component at a time
+    land = stream.at(0, pm.BODY + 32)
+    stream.signal[land:, [2, 5, 6]] *= 0.05
+    stream.signal += blocker
+    for a in (2, 5, 6):
+        loud_ticks(stream, land + 41 * a, land + 2400, a, 0x1800)
+
     first = stream.at(1, 2000)
     stream.signal[first:first + 40, 0:8:3] = clip_burst(rng, 40)[:, None]
-    stream.signal += blocker
     config = traffic_config(FFT_SCALE=0x03F, ATTACK_COUNT=0)
     return write_case("stalls", stream, config), verbose
 
@@ -380,8 +399,12 @@ def case_r5_overrun(verbose):
     # isolated near-clip samples on antenna 1, counted without a window restart
     for beat in range(stream.at(1, 100), stream.at(1, 100) + 4 * 700, 700):
         stream.signal[beat, 1] = NEAR_CLIP
+
+    # landing offset 0, and a late trigger with cp 2 that passes one CP start
+    first = stream.at(1, 4070)
+    stream.signal[first:first + 8, 3] = clip_burst(np.random.default_rng(52), 8)
     stream.signal += blocker
-    return write_case("r5_overrun", stream, traffic_config(ATTACK_WINDOW=0)), verbose
+    return write_case("r5_overrun", stream, traffic_config(ATTACK_WINDOW=0, LANDING=0)), verbose
 
 
 def case_reset_core(verbose):
@@ -418,7 +441,7 @@ def case_reset_core(verbose):
 
 
 def case_reset_ring(verbose):
-    symbols = [(pm.BODY, SHORT_CP)] * 2 + [(pm.BODY, 0)]
+    symbols = [(pm.BODY, SHORT_CP), (pm.BODY, LONG_CP), (pm.BODY, 0)]
     stream, rng, blocker = traffic_stream(71, 64, symbols)
     first = stream.at(1, 500)
     stream.signal[first:first + 30, 2] = clip_burst(rng, 30)
@@ -427,6 +450,15 @@ def case_reset_ring(verbose):
     cp = stream.at(1, pm.BODY)
     stream.signal[cp + 28:cp + 32, 5] = clip_burst(rng, 4)
     stream.signal[cp + 29:cp + 33, 6] = clip_burst(rng, 4)
+
+    # a trigger late in the long CP, at t = 8396
+    stream.signal[cp + 4300:cp + 4310, 2] = clip_burst(rng, 10)
+
+    # quiet from the first landing with loud samples on one component at a time, then a release
+    land = stream.at(0, pm.BODY + 32)
+    for a in (0, 1, 3, 4, 7):
+        stream.signal[land:, a] *= 0.05
+        loud_ticks(stream, land + 41 * a, land + 6000, a, 0x1800)
     stream.signal += blocker
     events = [(stream.at(1, 2000), 2, 8)]
     config = traffic_config(MIN_LEAD=0)
@@ -435,6 +467,7 @@ def case_reset_ring(verbose):
 
 def case_strobe_errors(verbose):
     symbols = [
+        (700, 0),
         (pm.BODY, SHORT_CP),
         (600, 0),
         (pm.BODY, 2000),
@@ -444,7 +477,7 @@ def case_strobe_errors(verbose):
         (pm.BODY, 0),
     ]
     stream, rng, blocker = traffic_stream(81, 64, symbols)
-    for a, symbol, t in ((4, 1, 300), (2, 2, 3000), (3, 2, 4096 + 500), (5, 4, 4096 + 60), (6, 3, 1000)):
+    for a, symbol, t in ((4, 2, 300), (2, 3, 3000), (3, 3, 4096 + 500), (5, 5, 4096 + 60), (6, 4, 1000)):
         first = stream.at(symbol, t)
         stream.signal[first:first + 8, a] = clip_burst(rng, 8)
     stream.signal += blocker

@@ -1082,7 +1082,8 @@ module pipit_tb;
   longint hold_symbol_edge;
   always @(posedge clk) begin
     if (ready_mode == 2 && !ready_release) begin
-      if (exp_valid && first_valid_edge < 0)
+      // outputs are judged only once reset has acted
+      if (checks_on && exp_valid && first_valid_edge < 0)
         first_valid_edge = cycle;
       if (first_valid_edge >= 0 && hold_symbol_edge < 0 && latest_4095_edge > first_valid_edge)
         hold_symbol_edge = latest_4095_edge;
@@ -1720,6 +1721,16 @@ module pipit_tb;
     expect_read(REG_ID, 16'h5A61, 16'hFFFF, "ID after a ring reset");
     check_probe_beat("active registers kept across a ring reset");
     ring_drain();
+
+    // with test_mode high the resets come straight from the pins, which are
+    // high here, so the ring keeps answering
+    test_mode = 1'b1;
+    repeat (4) @(negedge ring_clk);
+    expect_read(REG_ID, 16'h5A61, 16'hFFFF, "ID in test mode");
+    expect_read(REG_RING_STATUS, 16'h0000, 16'hFFFF, "RING_STATUS in test mode");
+    ring_drain();
+    test_mode = 1'b0;
+    repeat (4) @(negedge ring_clk);
     repeat (20) @(negedge clk);
     $display("FIGURE cycles %0d", cycle);
   endtask
