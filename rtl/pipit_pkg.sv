@@ -6,7 +6,7 @@ package pipit_pkg;
   localparam int BEAT_WIDTH = 2 * SAMPLE_WIDTH * ANTENNAS;
 
   // fft component width, chosen from the first synthesis
-  localparam int FFT_WIDTH = 14;
+  localparam int FFT_WIDTH = 12;
   localparam int FFT_POINTS = 1024;
   localparam int FFT_STAGES = 10;
   localparam int FRAME_SLOTS = FFT_POINTS * ANTENNAS;
