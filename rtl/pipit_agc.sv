@@ -92,12 +92,31 @@ module pipit_agc
     .status         (status)
   );
 
-  // configuration station for the east band
-  pipit_station #(.WIDTH($bits(config_t) + 1)) u_config_east (
+  // configuration station for the east band, with the classifier's fields only
+  logic [3:0] jam_delta_east;
+  logic [3:0] hist_shift_east;
+  logic [5:0] block_level_east;
+  logic [5:0] exp_base_east;
+  logic [3:0] jam_boost_east;
+  logic sum_view_east;
+
+  pipit_station #(.WIDTH(26)) u_config_east (
     .clk (clk),
-    .d   ({config_active, sticky_clear}),
-    .q   ({config_east, sticky_clear_east})
+    .d   ({config_active.jam_delta, config_active.hist_shift, config_active.block_level, config_active.exp_base,
+           config_active.jam_boost, config_active.sum_view, sticky_clear}),
+    .q   ({jam_delta_east, hist_shift_east, block_level_east, exp_base_east,
+           jam_boost_east, sum_view_east, sticky_clear_east})
   );
+
+  always_comb begin
+    config_east = '0;
+    config_east.jam_delta = jam_delta_east;
+    config_east.hist_shift = hist_shift_east;
+    config_east.block_level = block_level_east;
+    config_east.exp_base = exp_base_east;
+    config_east.jam_boost = jam_boost_east;
+    config_east.sum_view = sum_view_east;
+  end
 
   // input, detectors and gain commands
   logic beat_valid;
