@@ -415,7 +415,8 @@ Runs
        counts 1 to 15, idle words, read responses and empty slots back to
        back, a write and a read of one register in consecutive cycles,
        writes and a commit while a commit is pending, status snapshots,
-       a long core reset with a commit made during it, and a ring reset
+       a long core reset with a commit made during it, a ring reset, and
+       reads with ``test_mode`` high (resets straight from their pins)
    * - ``reset_sweep``
      - each reset alone and both together, at the minimum length, from a
        random state, with the reset pin falling in every ``clk`` cycle (every
