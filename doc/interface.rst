@@ -391,7 +391,8 @@ Each instance takes a write or read whose ``hop`` is zero. A taken write
 leaves as an empty slot (``ring_out_valid`` low). A taken read leaves as a
 read response with ``hop`` 0, the same address, and the register's value. A
 write or read with ``hop`` above zero leaves with ``hop`` less one. Read
-responses, idle words and empty slots pass unchanged. A word on ``ring_in``
+responses, idle words and empty slots pass unchanged, and an empty slot
+leaves with data 0. A word on ``ring_in``
 in ``ring_clk`` cycle 0 is on ``ring_out`` in cycle 3. The ring never stalls.
 
 Registers
@@ -402,8 +403,11 @@ domain and read back from them. They reach the core only through a commit:
 a write of 1 to ``COMMIT`` bit 0 copies every shadow register into the
 core's active registers in one core cycle. ``COMMIT_PENDING`` is set from
 that write until the copy is acknowledged, and a write to any shadow
-register or to ``COMMIT`` while it is set is discarded and sets the sticky
-flag ``WRITE_DROPPED``. Active registers take their reset values at a core
+register or to ``COMMIT`` while it is set is discarded whole and sets the
+sticky flag ``WRITE_DROPPED``. ``COMMIT`` bit 2 alone clears
+``WRITE_DROPPED`` without a commit, bit 1 alone does nothing, and
+``COMMIT`` reads as 0. A write to a read-only or unlisted address never sets
+``WRITE_DROPPED``. Active registers take their reset values at a core
 reset, and shadow registers at a ring reset. ``FFT_SCALE`` is used from the
 next strobe on, so every window of a symbol has the same scaling.
 

@@ -108,7 +108,8 @@ Samples are 16-bit two's complement. A beat holds antenna ``a`` with I in bits
 ``32a+15:32a`` and Q in bits ``32a+31:32a+16``.
 
 The FFT carries components of ``FFT_WIDTH`` bits (W), set in ``pipit_pkg`` to
-14. Saturation ``sat_n(v)`` clamps an integer to the range of an n-bit signed
+12, the narrowest width accepted, because every width from 12 to 16 gave more
+cells than planned at the first synthesis. Saturation ``sat_n(v)`` clamps an integer to the range of an n-bit signed
 number. Rounding right shift ``rshift(v, k)`` is ``floor((v + 2^(k-1)) / 2^k)``
 for k of 1 or more, which rounds halves up. ``v >>> k`` is the floor of
 ``v / 2^k``.
@@ -240,7 +241,10 @@ next symbol. Every register of the datapath holds when the FFT does not
 advance, so the result depends only on the sequence of advanced slots. A
 start token travels with slot 0 of each frame, and each stage restarts its
 frame phase from it, so frames may be separated by any number of slots and a
-frame that is cut short by the next start token corrupts only itself.
+frame that is cut short by the next start token corrupts only itself. A
+frame cut after more than 4,096 slots still leaves the FFT with its own start
+token and garbage bins, and one cut earlier leaves nothing, so the power unit
+drops the frames of abandoned symbols by their tag.
 
 A single-port delay line gathers four (or two) samples into one write and
 reads each word once, with writes and reads on different slot phases. In the
@@ -279,6 +283,11 @@ word under the write mask. The same word is next updated at least 1,024
 slots later, except across a frame boundary (position 1023 is bin -1 and
 position 0 of the next frame bin 0, both in group 170), where the two updates
 are eight slots apart and the second takes the first's result.
+
+The power unit takes a frame only as window 0 of a new symbol while the sums
+are idle, or as the next window of the open symbol. Any other frame abandons
+its symbol and the open one. A symbol is complete when all four windows have
+been added in full (8,192 slots each).
 
 After the last window of a symbol has been added, the classifier reads every
 word and writes zero to it in the following cycle, so the next symbol starts
@@ -424,13 +433,18 @@ Latency budgets
        rounding, assembly (west station), ``dout`` register (east station)
    * - last body sample of a symbol to the last exponent beat
      - 12,000 cycles
-     - about 9,600: FFT drain 8,700, classification 700 to 1,400, table and
-       readout 200
+     - 9,464 in the workload: FFT drain 8,700, classification and table
+       about 640, readout 137
    * - macro read to butterfly register
      - 941 ps
-     - about 900 ps at SS
+     - bank select and lane multiplexer only, about 475 ps of slack at
+       placement
 
-The FFT drain is 8,184 slots of delay plus a frame of 8,192: at 122.88 Msps
+The FFT's latency is 8,211 advanced slots from an input start token to the
+output start token (8,184 slots of delay lines, 10 butterfly registers, 5
+registers of the ``-j`` inputs and 12 twiddle pipeline registers), plus 3
+cycles for the pin registers. The drain after a window's last slot is
+therefore about 8,211 slots: at 122.88 Msps
 and 1.0625 GHz a beat comes every 8.647 cycles, so 8 slots take 8.647 cycles
 at the sample rate and 8 cycles in a flush. With a 288-sample CP the drain is
 2,490 flush cycles and then about 5,700 slots at the sample rate, 8,700

@@ -1,0 +1,87 @@
+Runs
+====
+
+Placement runs of both levels. Timing is at SS (0.63 V, 100 C) with ideal
+clocks, 28 ps setup uncertainty and 5% derates, as the placement report of
+``flow/scripts/report.tcl`` gives it; hold is at FF before any hold repair.
+No run has reached global or detailed routing, so overflow and DRC counts do
+not exist yet. Cells count every placed instance, with the tap cells and the
+tie cells that hold the unstitched scan inputs in brackets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - FFT width
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Utilization
+     - Cells (taps, ties)
+   * - fft-1
+     - ``pipit_fft``
+     - 14
+     - placed
+     - -179.6
+     - -4.44
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - not read
+   * - fft-2
+     - ``pipit_fft``
+     - 14
+     - placed
+     - +60.0
+     - 0
+     - -19.9
+     - not routed
+     - not routed
+     - 61.9%
+     - 56,261 (4,318, 10,065)
+   * - agc-1
+     - ``pipit_agc``
+     - 14
+     - placed
+     - -364.4
+     - -14.98
+     - -9.4
+     - not routed
+     - not routed
+     - 57.0%
+     - 51,632 (4,807, 6,203)
+   * - fft-3
+     - ``pipit_fft``
+     - 12
+     - placed
+     - +107.6
+     - 0
+     - -19.6
+     - not routed
+     - not routed
+     - 60.0%
+     - 51,095 (4,318, 9,693)
+   * - agc-2
+     - ``pipit_agc``
+     - 12
+     - placed
+     - -124.4 (-87.4 in ``func``)
+     - -0.88
+     - -8.5
+     - not routed
+     - not routed
+     - 57%
+     - 47,564 (4,807, 6,094)
+
+The top's utilization counts the partition by its cells and macros. The
+worst top path of agc-2 starts at ``scan_en``, which the flow times from the
+pin so that its buffer tree is built and repaired; in the ``func`` mode of
+sign-off ``scan_en`` is held at 0 and the worst path is -87.4 ps.
+
+The runs that decided something have records of their own in this folder:
+"Partition placement", "Top placement" and "Size and FFT width".

@@ -1,0 +1,67 @@
+Size and FFT width
+==================
+
+The plan put the design at about 50,000 cells, 26,000 of them in the
+partition, with the FFT width (12 to 16 bits per component) as the sizing
+parameter. The first synthesis of both levels at a width of 14 came out near
+twice that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Planned cells
+     - Mapped alone, width 14
+     - Placed, width 12 (run fft-3 and agc-2)
+   * - ``pipit_fft``
+     - 26,000
+     - 26,941
+     - 41,411
+   * - ``pipit_detect``
+     - 2,500
+     - 7,159
+     - 11,428
+   * - ``pipit_comp``
+     - 5,000
+     - 5,900
+     - 6,415
+   * - ``pipit_feed``
+     - 1,000
+     - 581
+     - 1,065
+   * - ``pipit_power``
+     - 3,500
+     - 4,961
+     - 6,112
+   * - ``pipit_classify``
+     - 4,000
+     - 3,524
+     - 4,427
+   * - ``pipit_exponent``
+     - 2,500
+     - 2,635
+     - 3,662
+   * - ``pipit_ring``
+     - 4,000
+     - 3,107
+     - 4,456
+   * - stations and resets
+     - 1,500
+     - not mapped alone
+     - 1,852
+
+The "mapped alone" column comes from each unit's own synthesis with ABC on
+the ASAP7 libraries. The placed column counts the unit's cells in the placed
+database, repair buffers included, tap and tie cells excluded. The flow
+synthesizes with ``-noabc`` and an empty adder map, which the platform notes
+give as the way to meet the clock at this size, and which maps to more and
+smaller cells. The FFT width moves the partition by about 12% per two bits
+(23,740, 26,941 and 30,186 cells mapped alone at 12, 14 and 16). No width
+brings the design to 50,000 cells, so the narrowest accepted width, 12, was
+chosen as the one that comes nearest. The detectors are the largest excess:
+64 magnitude comparators, 32 count comparators and two 256-bit beat
+registers.
+
+The configuration station toward the east band carries all 348 bits of the
+active configuration, of which the classifier uses 25. Its unused bits are
+left by the hierarchical synthesis (about 650 cells) and are to be removed.
