@@ -43,10 +43,19 @@ if {[llength $partition] != 1 || [llength $accumulators] != 6 || [llength $histo
 }
 
 # partition between the bands, centred in height
-set west_band 40.32
+set west_band 48.0
 lassign [size_of $partition] fft_width fft_height
 lassign [place_at $partition $west_band [expr {($die_height - $fft_height) / 2 + 0.1}] R0] fft_x fft_y
 set east_band [expr {$fft_x + $fft_width}]
+
+# The strips north and south of the partition are too thin for logic, and cells that the placer spreads
+# into them string the west band's paths across the block, so they take no cells.
+set block [ord::get_db_block]
+set core_bottom [expr {[$core yMin] / 1000.0}]
+foreach {bottom top} [list $core_bottom $fft_y [expr {$fft_y + $fft_height}] $core_top] {
+  odb::dbBlockage_create $block [expr {round($fft_x * 1000)}] [expr {round($bottom * 1000)}] \
+    [expr {round($east_band * 1000)}] [expr {round($top * 1000)}]
+}
 
 # accumulators in two columns of three along the partition, pins facing the channel between them
 set channel 9.0

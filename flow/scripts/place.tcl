@@ -76,8 +76,10 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
 # legalization
+# Repair can drop a buffer over the middle of the partition, about 1,800 sites and 300 rows from the nearest
+# free row of the top, which the default search of 500 sites and 100 rows does not reach.
 set_placement_padding -global -left 0 -right 0
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
 
