@@ -138,6 +138,7 @@ check-floorplan-%: build/%/placed.odb
 # a placed partition with a turned macro, a flop that is not a scan flop and a pin on the wrong edge;
 # the check must fail on it and name all three
 check-floorplan-bad: build/pipit_fft/placed.odb
+	mkdir -p build/flow/floorplan_bad
 	$(call stage_env,pipit_fft) $(OPENROAD) tests/cases/floorplan_bad/make_bad.tcl > build/flow/floorplan_bad.log 2>&1
 	! $(call stage_env,pipit_fft) CHECK_ODB=build/flow/floorplan_bad/placed.odb $(OPENROAD) scripts/check_floorplan.tcl \
 	  > build/flow/floorplan_bad/check.log 2>&1
