@@ -74,7 +74,7 @@ build/$(1)/scan.hash: FORCE
 build/$(1)/tapcell.hash: FORCE
 	$$(call hash,build/$(1)/scan.odb flow/scripts/tapcell.tcl,$$(call stage_env,$(1)))
 build/$(1)/pdn.hash: FORCE
-	$$(call hash,build/$(1)/tapcell.odb flow/scripts/pdn.tcl flow/$(1)/pdn.tcl,$$(call stage_env,$(1)))
+	$$(call hash,build/$(1)/tapcell.odb flow/scripts/pdn.tcl flow/$(1)/pdn.tcl $$(wildcard flow/$(1)/stations.tcl),$$(call stage_env,$(1)))
 build/$(1)/place.hash: FORCE
 	$$(call hash,build/$(1)/pdn.odb flow/scripts/place.tcl,$$(call stage_env,$(1)))
 

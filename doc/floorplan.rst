@@ -23,15 +23,16 @@ and it is fixed at RTL freeze.
      - Area (um2)
    * - 22 SRAMs (macro outlines)
      - 16,733
-   * - partition cells after scan and placement
-     - 6,988
-   * - top cells after scan and placement
-     - 6,414
+   * - partition cells after scan and placement (FFT width 12, run fft-3)
+     - 6,328
+   * - top cells after scan and placement (run agc-4)
+     - 5,906
    * - total
-     - 30,135
+     - 28,967
 
-At 56% this needs about 53,800 um2 of core. The outline is 330 x 165 um
-(54,450 um2 of die, 53,375 um2 of core), which gives 56.5%. The first estimate
+The outline is 330 x 165 um (54,450 um2 of die, 53,375 um2 of core), which
+gives 54.3% at an FFT width of 12 and gave 56.5% at the width of 14 that it
+was sized for. It is fixed only at RTL freeze. The first estimate
 of 290 x 145 um assumed 26,000 partition cells and 24,000 top cells. The first
 synthesis gave about 45,000 partition cells (6,200 um2 before scan) and 41,000
 top cells, nearly twice those figures, so the outline grew by 40 um in width.
@@ -51,25 +52,28 @@ Regions
      - y (um)
      - Contents
    * - west band
-     - 1.1 to 40.3
+     - 1.1 to 48.0
      - full height
      - input registers, detectors and gain commands, compensation and the west
        station, feed, ring with its entry and exit registers and register file
    * - partition ``u_fft``
-     - 40.3 to 230.3
+     - 48.0 to 238.0
      - 1.9 to 163.2
      - FFT stages 1 to 10 and their 12 macros
    * - east band
-     - 230.4 to 328.9
+     - 238.0 to 328.9
      - full height
      - accumulator, history and exponent macros with their units, the east
        stations of the sample, configuration and event buses
 
-The west band is 39 um wide. Its units (detectors, compensation, feed, ring and
-the west station) hold about 3,900 um2 of the top's 6,400 um2 of cells, which
-fill it to about 60%. The east band holds the other 2,400 um2 beside its ten
-macros. The bands are not fenced, so the placer assigns each cell to a band by
-wirelength alone. The ring's exit register
+The west band is 47 um wide. Its units (detectors, compensation, feed, ring and
+the west station) hold about 3,900 um2 of the top's 6,000 um2 of cells, which
+fill it to about 50%. The east band holds the rest beside its ten macros. The
+bands are not fenced. The strips north and south of the partition are blocked
+for cells, and the west station of the output bus stands in a column against
+the partition's west halo, so that the bus leaves the west band only as the
+wires from that station to the east station at the ``dout`` pins. The
+other units are assigned to a band by the placer. The ring's exit register
 belongs to the ring unit, so ``ring_out`` crosses the partition on M6 and M7
 from the west band, which its 10 ns clock and 4.0 ns budget allow. The
 partition keeps a 1.9 um margin to the north and south die edges for the top's
@@ -232,26 +236,26 @@ front end beside the partition's outputs.
      - x (um)
      - Width (um)
    * - accumulators, west (MY)
-     - 230.4
+     - 238.1
      - 8.36
    * - power channel
-     - 238.8
+     - 246.4
      - 9.1
    * - accumulators, east (R0)
-     - 247.9
+     - 255.6
      - 8.36
    * - classifier channel
-     - 256.2
+     - 263.9
      - 8.9
    * - history (R0)
-     - 265.2
+     - 272.8
      - 16.72
    * - exponent table (MY)
-     - 282.0
+     - 289.7
      - 33.25
    * - exponent logic and east pins
-     - 315.3
-     - 13.6
+     - 323.0
+     - 5.9
 
 Power grid
 ----------

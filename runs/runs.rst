@@ -78,6 +78,29 @@ tie cells that hold the unstitched scan inputs in brackets.
      - 57%
      - 47,564 (4,807, 6,094)
 
+   * - agc-3
+     - ``pipit_agc``
+     - 12
+     - placed
+     - -818.1
+     - -25.13
+     - -14.7
+     - not routed
+     - not routed
+     - 57%
+     - 46,513 (4,807, about 5,700)
+   * - agc-4
+     - ``pipit_agc``
+     - 12
+     - placed
+     - -417.0
+     - -9.72
+     - -8.6
+     - not routed
+     - not routed
+     - 57%
+     - 46,401 (4,807, about 5,700)
+
 The top's utilization counts the partition by its cells and macros. The
 worst top path of agc-2 starts at ``scan_en``, which the flow times from the
 pin so that its buffer tree is built and repaired; in the ``func`` mode of

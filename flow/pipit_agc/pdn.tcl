@@ -32,3 +32,6 @@ add_pdn_connect -grid band_macros -layers {M4 M5}
 # the partition's M5 supply pins join the M8 straps through via stacks
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells pipit_fft -halo {0 0 0 0}
 add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch {0.078 0.078}
+
+# stations of the long buses
+source [file dirname [info script]]/stations.tcl

@@ -1,0 +1,128 @@
+Top placement
+=============
+
+Runs agc-1 to agc-3 placed ``pipit_agc`` from ``make place-pipit_agc``, with
+the partition as a block from its placed views.
+
+agc-1: reset and compensation
+-----------------------------
+
+agc-1 missed setup by 364.4 ps with 14.98 ns of TNS over 222 endpoints. The
+worst path ran from the core reset synchronizer through about 1,200 ps of
+buffers and wire to registers of the feed::
+
+   Startpoint: u_core_reset/u_sync/stage[0][1]$_DFF_P_
+   Endpoint: u_feed/fft_in_meta[0]$_SDFFE_PP0P_
+   -364.4 slack (VIOLATED)
+
+The one reset net reached every synchronous reset of the top, east band
+included, in one cycle. The next group ran from the pair-schedule counter of
+``pipit_comp`` through the 8:1 select of samples and factors (down to
+-221.7 ps), where the counter's select fanned out to several hundred pins.
+
+The fixes were in the RTL. The west and east bands take a registered copy of
+the reset, while the detectors, the output stations and the exponent port
+keep the synchronizer's output, so that the port behaviour in reset does not
+change. The compensation loads each beat into a pair queue, so that the
+multipliers read a register and the select is a 2:1 choice with replicated
+shift enables. A unit check of ``pipit_comp`` at SS went from +12.3 ps to
++264.9 ps without wires. All bench runs passed unchanged.
+
+agc-2: compensation spread across the band
+------------------------------------------
+
+agc-2 (FFT width 12, the fixes above) reached -124.4 ps, but that path
+starts at ``scan_en``, which the flow times from the pin and sign-off holds at
+0 in ``func``. In ``func`` the worst path was -87.4 ps in the compensation::
+
+   Startpoint: u_comp/g_lane[3].queue[0][0]$_DFF_P_
+   Endpoint: u_comp/g_lane[3].u_multiplier/low_result[2]$_DFF_P_
+   wire17028 -> wire17027  155.8 ps
+   -87.4 slack (VIOLATED)
+
+Seven repeaters and 330 ps of wire lay between a queue register and its
+multiplier. The placer had spread cells of the crowded west band into the
+1.9 um strips north and south of the partition. For agc-3 the strips are
+blocked and the west band is 48 um wide in place of 40.3 um. Legalization
+also searches up to 2,000 sites and 400 rows, because a repair buffer left
+over the partition stopped two runs with DPL-0036.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Width
+     - WNS (ps)
+     - WNS in func (ps)
+     - TNS (ns)
+     - Worst path
+   * - agc-1
+     - 14
+     - -364.4
+     - -364.4
+     - -14.98
+     - core reset to the feed
+   * - agc-2
+     - 12
+     - -124.4
+     - -87.4
+     - -0.88
+     - compensation queue to multiplier
+   * - agc-3
+     - 12
+     - -818.1
+     - -818.1
+     - -25.13
+     - compensation multiplier, cells in both bands
+   * - agc-4
+     - 12
+     - -417.0
+     - -417.0
+     - -9.72
+     - core reset to the detectors' clock gates
+
+agc-3: the station leaves the west band
+---------------------------------------
+
+agc-3 (blocked strips, 48 um west band) was worse, -818.1 ps. Counting the
+compensation's cells by position showed about 2,450 in the west band and
+4,950 in the east band. The west station of the output bus had no fixed
+site, and with the strips closed the placer moved it east with half of the
+compensation, so the bus crossed the partition between the compensation's
+queue and its multipliers::
+
+   Startpoint: u_comp/head_factor[0][2]$_DFF_P_
+   Endpoint: u_comp/g_lane[0].u_multiplier/low_result[3]$_DFF_P_
+   -818.1 slack (VIOLATED)
+
+For agc-4 the west station is placed by ``flow/pipit_agc/stations.tcl`` in a
+column against the partition's west halo, two cells in every other row
+around the middle of its height, and held there (FIRM).
+
+agc-4: reset to the detectors
+-----------------------------
+
+With the station in place all compensation cells stay in the west band, and
+the compensation paths close. The worst paths now run from the core reset
+synchronizer to the detectors, -417.0 ps, through five wires of about 175 ps
+each inside the detectors::
+
+   Startpoint: u_core_reset/u_sync/stage[0][1]$_DFF_P_
+   Endpoint: u_detect/u_count_gate/u_cell
+   -417.0 slack (VIOLATED)
+
+The detectors keep the synchronizer's own output because their input
+register decides which beat is the first accepted after a reset. The next
+step is to split the detectors' reset: the input acceptance on the
+synchronizer's output, and the rest (counts, indices, clock-gate enables) on
+the west band's registered copy, which the ports do not see. That change has
+not been made, so the top misses the core clock at placement.
+
+Not checked
+-----------
+
+Clock tree, hold repair, routing and extraction were not run. The stations of
+the long buses are separate instances (``u_dout_west``, ``u_dout_east``,
+``u_config_east``, ``u_events_east``, ``u_class_west``, and the ring's
+``u_exit``). Only the west station of the output bus is placed at its
+planned site; the others are left to the placer.
