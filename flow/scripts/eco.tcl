@@ -210,8 +210,40 @@ foreach obstruction $strips {
   odb::dbObstruction_destroy $obstruction
 }
 
-# ten passes, since a few nets among fixed metal either clear early or not at all
+# Ten passes, since a few nets among fixed metal either clear early or not at all. The router can stop on a pin
+# without an access point (DRT-1231) of a net that was not touched; that net loses its wire and the route runs
+# once more.
 set failed [catch {detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 10 -verbose 1} message]
+if {$failed} {
+  flush stdout
+  set channel [open $build/eco.log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  set extra {}
+  foreach {all pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      # a held net, whose pins are disconnected while it is held
+      set net [held_net $held $iterm]
+      if {$net eq "NULL"} continue
+      set held [release_net $held $net]
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend extra [$net getName]
+  }
+  record "nets of pins without access, routed again" [llength $extra]
+  if {[llength $extra]} {
+    set changed [concat $changed $extra]
+    set channel [open $build/reports/eco_nets.txt w]
+    puts $channel [join [lsort $changed] \n]
+    close $channel
+    set failed [catch {detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 10 -verbose 1} message]
+  }
+}
 release_wires $held
 if {$failed} {
   record "routing violations, ECO" "failed: $message"

@@ -77,19 +77,46 @@ proc hold_wires {block zones bucket} {
 
 proc release_wires {held} {
   foreach {net wire terms guides} $held {
-    foreach special [$net getSWires] {
-      odb::dbSWire_destroy $special
+    release_one $net $wire $terms $guides
+  }
+}
+
+# the held net whose disconnected pins include an instance pin
+proc held_net {held iterm} {
+  foreach {net wire terms guides} $held {
+    if {$iterm in $terms} {
+      return $net
     }
-    $net clearSpecial
-    $wire attach $net
-    foreach term $terms {
-      $term connect $net
+  }
+  return NULL
+}
+
+# releases one net and returns the list of those still held
+proc release_net {held net} {
+  set rest {}
+  foreach {other wire terms guides} $held {
+    if {$other eq $net} {
+      release_one $net $wire $terms $guides
+    } else {
+      lappend rest $other $wire $terms $guides
     }
-    foreach guide $guides {
-      lassign $guide layer via_layer x1 y1 x2 y2 congested connected jumper
-      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-      $guide setIsConnectedToTerm $connected
-      $guide setIsJumper $jumper
-    }
+  }
+  return $rest
+}
+
+proc release_one {net wire terms guides} {
+  foreach special [$net getSWires] {
+    odb::dbSWire_destroy $special
+  }
+  $net clearSpecial
+  $wire attach $net
+  foreach term $terms {
+    $term connect $net
+  }
+  foreach guide $guides {
+    lassign $guide layer via_layer x1 y1 x2 y2 congested connected jumper
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+    $guide setIsConnectedToTerm $connected
+    $guide setIsJumper $jumper
   }
 }
