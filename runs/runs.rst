@@ -245,7 +245,7 @@ inputs in brackets.
    * - agc-r5
      - ``pipit_agc``
      - 12
-     - global route (detailed routing running)
+     - global route; detailed routing killed in pass 23 (7 violations)
      - +6.3 at global route
      - 0
      - +3.4 at global route

@@ -640,5 +640,12 @@ flops with 16,201 um of scan wire (19,054 in agc-r4).
      - overflow 0, 29 buffers on 10 nets over the slew margin
 
 Global-route usage is 39.0% on M2, 45.3% on M3, 19.9% on M4, 22.8% on M5,
-4.8% on M6 and 5.1% on M7. Detailed routing was running when this record
-was written.
+4.8% on M6 and 5.1% on M7.
+
+Detailed routing went from 14,145 violations after the first pass to 97
+after pass 12 and 7 after pass 21, and was killed in pass 23, 95 minutes
+in, with the machine's session. Passes 13 to 22 took 35 minutes for 90
+violations. The run wrote no routed database, so agc-r5 has no routed
+figures. Since the ECO stage routes the nets of the routed stage's
+violations again from new guides, the top's detailed route now stops after
+25 passes and leaves what remains to that stage.
