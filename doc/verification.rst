@@ -109,6 +109,19 @@ The releases of ``workload``, ``stalls`` and ``reset_core`` are placed around
 the flags that follow, so the generator stops without writing one of these
 cases when its flags come out otherwise.
 
+A tone of amplitude ``A`` (per component of the 16-bit sample) at the centre
+of a bin gives its group sum the float exponent ``floor(2 log2 A) + 2W - 11``,
+whatever ``FFT_SCALE`` is, as long as no bin saturates. A PRB flagged as a
+jammer then gets ``floor(log2 A) + W - 5 + JAM_BOOST - EXP_BASE`` before the
+clamp, one step for each octave of ``A``. With the ``FFT_SCALE`` of 0x01F
+that most traffic cases use, a bin saturates at 2^11 per component at a width
+of 12, which holds the exponent of every group sum to 37 or less. With
+``JAM_BOOST`` 4 and ``EXP_BASE`` 8 no exponent then exceeds 15 before the
+clamp, so ``r5_overrun`` sets ``JAM_BOOST`` to 8. Its tones sit a quarter
+octave above a step, so the 3 dB compensation step after one attack leaves
+them in their octave. The generator stops without writing the case when a
+planned exponent comes out otherwise.
+
 .. list-table::
    :header-rows: 1
 
@@ -133,8 +146,8 @@ cases when its flags come out otherwise.
        late hold them back. Antenna 0 reaches index
        15 by a clamped release, after which a due release issues nothing.
        PRBs 196 to 208 rise from symbol 4, which the history flags as
-       jammers. The exponents spread over 0 to 14 at an FFT width of 12,
-       so no case reaches the exponent clamp at 15.
+       jammers. The exponents spread over 0 to 14 at an FFT width of 12.
+       The exponent clamp at 15 is reached in ``r5_overrun``.
    * - ``stalls``
      - 3
      - 12,964
@@ -189,7 +202,11 @@ cases when its flags come out otherwise.
        samples 700 samples apart on antenna 1 still attack. The landing
        offset is 0, and a trigger at body sample 4070 of symbol 2 on antenna
        3 gives ``cp`` 2, so its step passes the first CP start and lands on
-       the second, at CP sample 0.
+       the second, at CP sample 0. ``JAM_BOOST`` is 8, and jammer tones in
+       PRBs 2, 4, 6, 8 and 10 give exponents of 13 to 17 before the clamp,
+       moved by one PRB from each antenna to the next. With the jammer tone of PRB
+       100 (17), each of the three tables that arrive holds 24 exponents
+       clamped to 15, 8 at exactly 15 and 8 each at 14 and 13.
    * - ``reset_core``
      - 6
      - 22,794
@@ -543,6 +560,11 @@ in reset at an edge when the pin was low two edges before it. A beat or word
 sampled in the first two edges after the pin falls can still be taken, and
 the reset that follows clears it, so the bench presents no beat there and
 treats a ring word there as lost.
+
+``make check-bench-bad`` runs ``r5_overrun`` against a copy of its vectors in
+which the exponent of PRB 4 and antenna 2 in the third table (16 before the
+clamp) reads 0, the value that a four-bit wrap would give. The run must
+fail on that beat.
 
 Figures
 ~~~~~~~

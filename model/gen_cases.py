@@ -148,7 +148,7 @@ def beat_words(samples):
     return lines
 
 
-def write_case(name, stream, config, mid=(), events=(), width=None, blockers=None):
+def write_case(name, stream, config, mid=(), events=(), width=None, blockers=None, exponents=None):
     samples = stream.samples()
     model = pm.PipitModel(config, mid, events, width)
     result = model.run(samples, stream.strobes)
@@ -158,6 +158,17 @@ def write_case(name, stream, config, mid=(), events=(), width=None, blockers=Non
     if blockers is not None and found != blockers:
         raise RuntimeError(f"{name}: blocker flags {[f'{f:02x}' for f in found]}, "
                            f"the case is built for {[f'{f:02x}' for f in blockers]}")
+
+    # planned exponents of some symbols, before the clamp, against their expected tables
+    tables = dict(result.tables)
+    for count, planned in (exponents or {}).items():
+        if count not in tables:
+            raise RuntimeError(f"{name}: no table of symbol {count}")
+        found = {key: table_nibble(tables[count], *key) for key in planned}
+        wrong = {key: value for key, value in found.items() if value != min(planned[key], 15)}
+        if wrong:
+            raise RuntimeError(f"{name}: table {count} has exponents {wrong} (prb, antenna), "
+                               f"the case is built for {({key: planned[key] for key in wrong})} before the clamp")
 
     folder = CASES / name
     folder.mkdir(parents=True, exist_ok=True)
@@ -248,6 +259,18 @@ def traffic_stream(seed, pre, symbols, rms=4000.0, jammer=True, blocker=(2, 5), 
     for a in blocker:
         blocker_signal[:, a] = 1500 * np.exp(1j * (2 * np.pi * 450 * n / 1024 + a))
     return stream, rng, blocker_signal
+
+
+def jammer_tone_amplitude(exponent, base, boost, width):
+    """Amplitude of a bin-centred tone that gives its PRB, flagged as a jammer,
+    this exponent before the clamp: floor(log2 A) + W - 5 + JAM_BOOST - EXP_BASE.
+    The amplitude is a quarter octave above the step, so that the 3 dB step of
+    one attack keeps it in its octave."""
+    return 2.0 ** (exponent - width + 5 - boost + base + 0.25)
+
+
+def table_nibble(beats, prb, antenna):
+    return (beats[prb // 2] >> (32 * (prb % 2) + 4 * antenna)) & 15
 
 
 def loud_tick(stream, beat, antennas, level=12000):
@@ -407,6 +430,17 @@ def case_r5_overrun(verbose):
     symbols = [(pm.BODY, SHORT_CP)] * 3 + [(pm.BODY, 0)]
     stream, _, blocker = traffic_stream(51, 64, symbols)
 
+    # jammer tones in the quietest PRBs at exponents 13 to 17 before the clamp, rotated over the antennas
+    base, boost = 8, 8
+    planned = {}
+    n = np.arange(stream.beats)
+    for k, prb in enumerate(range(2, 12, 2)):
+        for a in range(pm.ANTENNAS):
+            exponent = 13 + (k + a) % 5
+            amplitude = jammer_tone_amplitude(exponent, base, boost, pm.fft_width())
+            stream.signal[:, a] += amplitude * np.exp(1j * (2 * np.pi * prb_bins(prb)[1] * n / 1024 + prb + a))
+            planned[(prb, a)] = exponent
+
     # isolated near-clip samples on antenna 1, counted without a window restart
     for beat in range(stream.at(1, 100), stream.at(1, 100) + 4 * 700, 700):
         stream.signal[beat, 1] = NEAR_CLIP
@@ -415,7 +449,11 @@ def case_r5_overrun(verbose):
     first = stream.at(1, 4070)
     stream.signal[first:first + 8, 3] = clip_burst(np.random.default_rng(52), 8)
     stream.signal += blocker
-    return write_case("r5_overrun", stream, traffic_config(ATTACK_WINDOW=0, LANDING=0)), verbose
+    config = traffic_config(ATTACK_WINDOW=0, LANDING=0, EXPONENT=exponent_reg(base, boost))
+
+    # the near-clip samples of symbol 2 spread over every bin, and its table is the one lost
+    exponents = {count: planned for count in (1, 3, 4)}
+    return write_case("r5_overrun", stream, config, exponents=exponents), verbose
 
 
 def case_reset_core(verbose):

@@ -13,7 +13,7 @@ check_env = FLOW_HOME=$(FLOW_HOME) CHECK_FFT_ODB=$(CHECK_FFT_ODB) CHECK_AGC_ODB=
   CHECK_FFT_NETLIST=$(CHECK_FFT_NETLIST) CHECK_AGC_NETLIST=$(CHECK_AGC_NETLIST) CHECK_FFT_SPEF=$(CHECK_FFT_SPEF)
 
 .PHONY: check-four-state check-four-state-bad check-slvt check-slvt-bad check-utilization check-utilization-bad \
-        check-flat-timing check-flat-timing-bad
+        check-flat-timing check-flat-timing-bad check-bench-bad
 
 # four-state reset simulation, on the RTL or with FOUR_STATE_VIEW=gate on both levels' netlists
 four_state_netlists = $(if $(filter gate,$(FOUR_STATE_VIEW)),--netlists $(CHECK_AGC_NETLIST) $(CHECK_FFT_NETLIST))
@@ -81,3 +81,16 @@ check-flat-timing-bad:
 	$(call flat_session,func,slow,build/checks/flat_timing_bad,build/checks/flat_timing_bad/pipit_agc.spef)
 	grep -q "^FAIL flat-timing func slow: .* [1-9][0-9]* nets without parasitics" build/checks/flat_timing_bad/func.slow.log
 	grep -q "no parasitics on net dout_valid," build/checks/flat_timing_bad/func.slow.log
+
+# the testbench on r5_overrun with one clamped exponent of a delivered table at 0, as a four-bit wrap would give
+bench_sources = rtl/pipit_pkg.sv $(filter-out rtl/pipit_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard tb/macros/*.sv) tb/pipit_tb.sv
+check-bench-bad:
+	rm -rf build/checks/bench_bad
+	mkdir -p build/checks/bench_bad
+	python3 tests/cases/bench_bad/make_bad.py tests/cases/r5_overrun build/checks/bench_bad/tests/cases/r5_overrun
+	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module pipit_tb \
+	  -Mdir build/checks/bench_bad/obj $(bench_sources) > build/checks/bench_bad/verilator.log 2>&1
+	cd build/checks/bench_bad && obj/Vpipit_tb +test=r5_overrun +period_ns=0.941 > bench.log 2>&1 || true
+	cat build/checks/bench_bad/bench.log
+	grep -q "^BENCH FAIL" build/checks/bench_bad/bench.log
+	grep -q "^error: exponent table 2 beat 2 is 0x[0-9a-f]*, expected 0x[0-9a-f]*" build/checks/bench_bad/bench.log

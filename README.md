@@ -58,7 +58,9 @@ drawn by `flow/scripts/picture.py` at 600 x 300 pixels.
 The testbench passes all twelve runs on the RTL and on the final netlists of
 both levels. Its traffic cases now set blocker flags, after the blocker
 level was tied to the FFT width, and the verification document argues each
-surviving mutant that the ports cannot observe. Mutants caught: 27 of 30
+surviving mutant that the ports cannot observe. `r5_overrun` now also
+drives exponents past the clamp at 15, and that version of the case has run
+on the RTL only. Mutants caught: 27 of 30
 over all modules and 17 of 20 in control logic at the top (agc-r3), and the
 partition's mutant and coverage checks passed in fft-r4's sign-off.
 Coverage is 99.2% of lines and 98.9% of branches at the top, 99.5% and
@@ -139,6 +141,7 @@ is not signed off; every open check is listed in `signoff/pending`.
 | `make signoff` | both levels to GDS and the top's hand-off views, `signoff run --record` at each level (redone when its inputs change; `make signoff-LEVEL` for one), and the project's own checks |
 | `signoff run signoff/pipit_agc.toml -D layout=FOLDER` | the top's sign-off on a layout kept in another folder |
 | `make check-scan-shift`, `check-four-state`, `check-slvt`, `check-utilization`, `check-flat-timing`, `check-bus-plan` | the project's own checks; each has a `-bad` target that must fail |
+| `make check-bench-bad` | the testbench's `r5_overrun` run against an `exp.hex` with one clamped exponent at 0, which must fail on that beat |
 | `python3 model/gen_cases.py` | regenerates the test cases under `tests/cases` from the reference model |
 
 `build/` may be a link to a folder outside the checkout. Every stage is
