@@ -10,6 +10,10 @@ for level in pipit_agc pipit_fft; do
   eval "pid_$level=$!"
 done
 
+# the testbench must fail on a wrapped exponent
+make check-bench-bad > build/ci/bench_bad.log 2>&1 &
+pid_bench_bad=$!
+
 # partition through placement, its constraints, macros, supplies, floorplan and scan targets
 status=0
 scripts/ci_flow.sh > build/ci/flow.log 2>&1 || status=1
@@ -27,6 +31,9 @@ if [ $status -eq 0 ]; then
     > build/ci/early_pipit_agc.log 2>&1 || status=1
   tail -n 2 build/ci/early_pipit_agc.log
 fi
+
+wait $pid_bench_bad || status=1
+tail -n 2 build/ci/bench_bad.log
 
 for level in pipit_agc pipit_fft; do
   pid_name="pid_$level"
