@@ -955,3 +955,72 @@ own global route). Setup and hold after the clock-tree repair are unchanged
 (+54.1 ps, +9.0 ps, 7,534 hold buffers). The global-route stage of that
 trial was stopped by a signal from outside it, so the repair at global
 route, detailed routing and sign-off were not run with this change.
+
+Run fft-r5
+----------
+
+fft-r5 is the partition rebuilt by the make chain from its clock tree, with
+the clock stage's driver copies, the reworked ECO stage and the shared
+global-router settings (commit ``bc88d20``, 8 threads). Placement and
+stitching are fft-r4's. It is the first partition build that passes every
+sign-off check (``make signoff-pipit_fft``, SIGNOFF PASS, 27 passed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ps)
+     - Hold (ps)
+     - Notes
+   * - clock tree, after repair
+     - +54.1
+     - +9.0
+     - 51 port registers moved up the tree, 6 driver copies, 7,534 hold
+       buffers
+   * - global route, after repair
+     - +46.5
+     - +14.6
+     - 158 slew violations repaired, no overflow
+   * - detailed route
+     -
+     -
+     - 0 violations after 23 passes, 31 minutes, 19.9 GB
+   * - ECO stage
+     - +55.4
+     - +8.3
+     - nothing to repair, no net routed again
+   * - sign-off
+     - +55.4
+     - +8.3
+     - SIGNOFF PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - fft-r4
+     - fft-r5
+   * - Clock-pin slew at TT (ps)
+     - 86.9 on 19 pins
+     - 41.0
+   * - Port-register skew at SS (ps)
+     - 30.7
+     - 34.8
+   * - Routing violations
+     - 1 short
+     - 0
+   * - Static drop, VDD and VSS (% of VDD)
+     - 0.44, 0.36
+     - 0.44, 0.36
+   * - Setup at SS, hold (ps)
+     - +55.7, +6.9
+     - +55.4, +8.3
+
+The worst clock pin is now ``fft_out_start``'s register at 41.0 ps, and the
+stage 9 leaf that had routed round stage 4's macro has a driver copy on
+the registers' side. The port registers spread by 34.8 ps at SS against the
+trial's 18.4 ps, within the 47.1 ps limit. Hold at 8.3 ps leaves the 4 to
+6 ps that flat timing across the hierarchy can cost. The hold buffers are
+as many as in fft-r4, since the tree and its repair are unchanged apart from
+the copies. Mutants caught are 29 of 30 (16 of 20 in control logic), with
+99.5% of lines and branches covered.

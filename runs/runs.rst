@@ -254,6 +254,18 @@ inputs in brackets.
      - not read
      - 47,919 placed instances at global route
 
+   * - fft-r5
+     - ``pipit_fft``
+     - 12
+     - routed, ECO stage, GDS; SIGNOFF PASS
+     - +46.5 at global route; +55.4 at sign-off
+     - 0
+     - +14.6 at global route; +8.3 at sign-off
+     - 0 at global route
+     - 0
+     - not read
+     - not read
+
 The top's utilization counts the partition by its cells and macros. The
 worst top path of agc-2 starts at ``scan_en``, which the flow times from the
 pin so that its buffer tree is built and repaired; in the ``func`` mode of

@@ -22,36 +22,36 @@ band with the accumulator, history and exponent macros), drawn by
 Figures come from the runs in `runs/` and from `signoff run` on the
 databases that those runs built. `make signoff` ran from a clean checkout
 of commit `8d43e0e` at both levels (fft-r2 and agc-r3), with SIGNOFF OPEN
-at both. The partition has since been rebuilt twice, and its latest build,
-fft-r4 (commit `78bdb71`), was signed off with `make signoff-pipit_fft`.
-The top's only routed build is still agc-r3, around the old partition
-fft-r2. Its rebuild around fft-r4 (agc-r5) reached global route and was in
-detailed routing when these figures were recorded, so top figures below
-name agc-r3 for routed results and agc-r5 for the global route. The
-command's figures are in `runs/signoff.csv`.
+at both. The partition's latest build, fft-r5 (commit `bc88d20`), passes
+sign-off (`make signoff-pipit_fft`, SIGNOFF PASS). The top's only routed
+build is still agc-r3, around the old partition fft-r2. Its rebuild around
+fft-r5 (agc-r6) was in detailed routing when these figures were recorded,
+so top figures below name agc-r3 for routed results and agc-r5 (around
+fft-r4) for the global route. The command's figures are in
+`runs/signoff.csv`.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | partition +55.7 ps (fft-r4); top -201.6 ps routed (agc-r3), +6.3 ps at global route (agc-r5) | met in the partition, open at the top |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | partition +55.4 ps (fft-r5); top -201.6 ps routed (agc-r3), +6.3 ps at global route (agc-r5) | met in the partition, open at the top |
 | Ring clock | 10 ns | setup met with more than 0.46 ns of slack; hold -6.4 ps at the ring inputs at SS (agc-r3) | open: hold |
-| Hold at FF, TT and SS | 0 ps | partition +6.9 ps (fft-r4); top -108.7 ps at SS routed (agc-r3), +3.4 ps at global route (agc-r5) | met in the partition, open at the top |
+| Hold at FF, TT and SS | 0 ps | partition +8.3 ps (fft-r5); top -108.7 ps at SS routed (agc-r3), +3.4 ps at global route (agc-r5) | met in the partition, open at the top |
 | Gain command after its beat | 5 cycles | 5 (workload) | met in RTL simulation and on the final netlists of both levels |
 | Beat in to beat out | 14 cycles | 10 (workload) | met |
 | Exponent table after the symbol's last sample | 12,000 cycles | 9,464 (workload) | met |
 | Throughput | 122.88 Msps | 122.88 (workload) | met |
 | Outline, 2:1 at 56% utilization | 56%, die at most 52,812.5 um2 | 325 x 162.5 um (52,812.5 um2); 56.0% at placement, 58.6% routed (fft-r2 and agc-r3); 5,059 hold buffers at the top in agc-r5 against 8,074 in agc-r3 | open: the routed design is over |
-| Signals on M1 to M7, M8 and M9 for power | | partition on M2 to M5 with one M4 short at an SRAM edge (fft-r4), top on M2 to M7 with one M4 spacing marker (agc-r3) | open |
-| Static IR drop per rail | 3% (2% top, 1% partition) | partition 0.44% VDD, 0.36% VSS (fft-r4); top 4.89% (agc-r3, old grid) | met in the partition, open at the top |
-| Clock-pin slew at TT | 60 ps | partition 86.9 ps on 19 of 4,304 pins (fft-r4), top 66.2 ps on 1 pin (agc-r3) | open |
-| Port-register skew | 47.1 ps | partition 30.7 ps (fft-r4), top 77.2 ps (agc-r3) | met in the partition, open at the top |
+| Signals on M1 to M7, M8 and M9 for power | | partition on M2 to M5 without violations (fft-r5), top on M2 to M7 with one M4 spacing marker (agc-r3) | met in the partition, open at the top |
+| Static IR drop per rail | 3% (2% top, 1% partition) | partition 0.44% VDD, 0.36% VSS (fft-r5); top 4.89% (agc-r3, old grid) | met in the partition, open at the top |
+| Clock-pin slew at TT | 60 ps | partition 41.0 ps (fft-r5), top 66.2 ps on 1 pin (agc-r3) | met in the partition, open at the top |
+| Port-register skew | 47.1 ps | partition 34.8 ps (fft-r5), top 77.2 ps (agc-r3) | met in the partition, open at the top |
 | SLVT share of cells | 35% | 26.9% of both routed levels (fft-r2 32.2%, agc-r3 21.2%) | met (own check) |
 | Bus plan and its check | pass | stations pass; 5 nets of the status bus cross the partition on M6 (agc-r3); no status net over the partition at global route (agc-r5) | open |
-| Hand-off views | built | GDS, netlist, SPEF and DEF of both levels, LEF and Liberty of the partition (fft-r4, agc-r3); `make handoff` adds the top's LEF, Liberty, mode SDCs and netlist, run on agc-r3 outside the chain | open |
-| SIGNOFF PASS at every level | | partition OPEN (fft-r4: clock-pin slew and one routing short), top OPEN (agc-r3) | open |
+| Hand-off views | built | GDS, netlist, SPEF and DEF of both levels, LEF and Liberty of the partition (fft-r5, agc-r3); `make handoff` adds the top's LEF, Liberty, mode SDCs and netlist, run on agc-r3 outside the chain | open |
+| SIGNOFF PASS at every level | | partition PASS (fft-r5), top OPEN (agc-r3) | met in the partition, open at the top |
 
 ![routed partition](doc/images/pipit_fft_routed.png)
 
-The routed partition fft-r4 (the SRAM banks of stages 1 to 3 in the north
+The routed partition fft-r5 (the SRAM banks of stages 1 to 3 in the north
 half, the two-port column at the east edge, stage 4's SRAM in the south),
 drawn by `flow/scripts/picture.py` at 600 x 300 pixels.
 
@@ -62,7 +62,7 @@ surviving mutant that the ports cannot observe. `r5_overrun` now also
 drives exponents past the clamp at 15, and that version of the case has run
 on the RTL only. Mutants caught: 27 of 30
 over all modules and 17 of 20 in control logic at the top (agc-r3), and the
-partition's mutant and coverage checks passed in fft-r4's sign-off.
+partition's mutant and coverage checks passed in fft-r5's sign-off.
 Coverage is 99.2% of lines and 98.9% of branches at the top, 99.5% and
 99.5% in the partition. The open items, each with its figure and cause, are
 listed in `signoff/pending`.
@@ -84,48 +84,38 @@ RTL freeze is declared at commit `0e90bc1` with the outline of
 placed design at 56.0%. Later RTL changes need a reason from a report, a
 review or a failing test.
 
-The partition (fft-r4) passes every sign-off check but two. Its grid has
-strap pairs beside every row end next to a macro and a 1.35 um pitch over
-the two-port column, which took the static drop from 1.79% to 0.44%, and
-its clock stage moves late port registers up the tree, which took their
-skew from 62.6 to 30.7 ps. Open are 19 clock pins over the 60 ps slew limit
-at TT (seven on one gated leaf of stage 9, the rest port registers on the
-nets that they were moved to) and one M4 short at an SRAM edge.
+The partition (fft-r5) passes sign-off. Its grid has strap pairs beside
+every row end next to a macro and a 1.35 um pitch over the two-port column
+(static drop 0.44%). Its clock stage moves late port registers up the tree
+and gives late leaves and registers across a macro from their driver copies
+of the driver, which keeps every clock pin within 41.0 ps at TT and the
+port registers within 34.8 ps. It routed without a violation in 23 passes,
+and the ECO stage found nothing to repair.
 
-The top's flow now routes the nets across the partition straight on M6,
+The top's flow routes the nets across the partition straight on M6,
 repairs slew after global routing, holds the symbol counter and the feed's
 event registers in columns at the partition's west edge, puts each chain's
 scan ports over its band, and clocks the SRAMs ahead of their launching
-registers. agc-r5 reached global route with +6.3 ps of setup, +3.4 ps of
-hold, no overflow and 5,059 hold buffers. Its detailed routing, ECO stage,
-fill and sign-off are the next step. The previous build, agc-r4 around
-fft-r3, was stopped in detailed routing after 17 passes without converging.
+registers. agc-r5, around fft-r4, reached global route with +6.3 ps of
+setup, +3.4 ps of hold, no overflow and 5,059 hold buffers, and its
+detailed routing reached 7 violations in 22 passes (95 minutes) before the
+run was killed. The top's detailed route now stops after 25 passes and
+leaves what remains to the ECO stage. agc-r6, the top around fft-r5, was
+in detailed routing when this was written.
 
 An ECO stage runs between detailed routing and fill at both levels. It
 repairs setup by sizing, hold, slew and capacitance with buffers, and
 routes the changed nets again among the kept wires, which it holds as fixed
 metal, and the nets that the routed stage left in a violation. Each new
-wire is checked again in a session of its own. In the chain's fft-r4 it
-found nothing to repair and passed the database through, before it routed
-violation nets. On a copy of fft-r4's routed database the current stage
-cleared the M4 short in about 9 minutes, and sign-off's routing check
-passed on the result, with setup and hold unchanged (+55.7 ps, +6.9 ps).
-The chain has not run this version yet, and the top has not been through
-it.
-
-fft-r4 and agc-r5 were built from commit `78bdb71`. Three changes have
-landed since, recorded in `runs/`: the reworked ECO stage (tried on a
-copy of fft-r4), the global router's settings shared by the global-route
-and ECO stages (checked on agc-r5's clock-tree database), and the partition's clock stage, which gives late port
-registers and registers across a macro from their driver copies of the
-driver (clock pins within 43.9 ps at TT in a trial through the clock tree).
-They rebuild the partition from its clock tree, and the top with it.
+wire is checked again in a session of its own. On a copy of fft-r4's
+routed database it cleared an M4 short in about 9 minutes. The top has not
+been through it.
 
 Open: timing, electrical rules, clocks, IR drop, DRC, routing and the RTL
-check at the top until agc-r5 is routed and signed off, the partition's
-clock-pin slew and routing short, utilization (58.6%), the bus plan's layer
-part, flat timing, and the top's hand-off views from the chain. The design
-is not signed off; every open check is listed in `signoff/pending`.
+check at the top until agc-r6 is routed and signed off, utilization
+(58.6%), the bus plan's layer part, flat timing, and the top's hand-off
+views from the chain. The design is not signed off; every open check is
+listed in `signoff/pending`.
 
 ## Use
 
