@@ -961,7 +961,7 @@ Run fft-r5
 
 fft-r5 is the partition rebuilt by the make chain from its clock tree, with
 the clock stage's driver copies, the reworked ECO stage and the shared
-global-router settings (commit ``bc88d20``, 8 threads). Placement and
+global-router settings (commit ``95d42e7``, 8 threads). Placement and
 stitching are fft-r4's. It is the first partition build that passes every
 sign-off check (``make signoff-pipit_fft``, SIGNOFF PASS, 27 passed).
 

@@ -22,7 +22,7 @@ band with the accumulator, history and exponent macros), drawn by
 Figures come from the runs in `runs/` and from `signoff run` on the
 databases that those runs built. `make signoff` ran from a clean checkout
 of commit `8d43e0e` at both levels (fft-r2 and agc-r3), with SIGNOFF OPEN
-at both. The partition's latest build, fft-r5 (commit `bc88d20`), passes
+at both. The partition's latest build, fft-r5 (commit `95d42e7`), passes
 sign-off (`make signoff-pipit_fft`, SIGNOFF PASS). The top's only routed
 build is still agc-r3, around the old partition fft-r2. Its rebuild around
 fft-r5 (agc-r6) was in detailed routing when these figures were recorded,
