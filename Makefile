@@ -48,7 +48,7 @@ pipit_fft_PLACE_DENSITY = 0.55
 pipit_agc_PLACE_DENSITY = 0.6
 
 # clock tree: the top, which holds the partition, has a stage script of its own
-pipit_fft_cts_INPUTS = flow/scripts/cts.tcl
+pipit_fft_cts_INPUTS = flow/scripts/cts.tcl flow/scripts/cts_steps.tcl
 pipit_agc_cts_SCRIPT = flow/scripts/cts_top.tcl
 pipit_agc_cts_INPUTS = flow/scripts/cts_top.tcl flow/scripts/cts_steps.tcl
 
@@ -56,7 +56,7 @@ pipit_agc_cts_INPUTS = flow/scripts/cts_top.tcl flow/scripts/cts_steps.tcl
 # the partition, has a stage script of its own
 pipit_fft_GRT_REPAIR = 1
 pipit_agc_GRT_REPAIR = 0
-pipit_fft_grt_INPUTS = flow/scripts/grt.tcl flow/scripts/routing.tcl
+pipit_fft_grt_INPUTS = flow/scripts/grt.tcl flow/scripts/routing.tcl flow/scripts/cts_steps.tcl
 pipit_agc_grt_SCRIPT = flow/scripts/grt_top.tcl
 pipit_agc_grt_INPUTS = flow/scripts/grt_top.tcl flow/scripts/routing.tcl
 

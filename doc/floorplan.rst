@@ -452,6 +452,14 @@ at SS, the registers get a copy of the net's driver instead, because the
 input nets of the ungated split leaves span up to 55 um. The scan enable is left out, since it is held
 low in functional mode.
 
+The SRAMs hold their inputs for 50 ps at every corner, so at FF they must be
+clocked ahead of the registers that write them. After the port registers,
+each SRAM's chain of delay buffers gives up buffers, from the end nearest the
+tree, and once only its driver is left the driver takes its clock one level
+further up, until the SRAM's inputs meet the hold margin at FF. A step is
+taken only where the inputs' setup slack at SS covers it, onto a net at most
+60 um away, and only if the driver's input keeps within 40 ps of slew at SS.
+
 The top builds its tree differently (``flow/scripts/cts_top.tcl``), because
 the tree builder, given the partition's pin with the insertion delay of its
 view, delayed the whole register tree by about 1,150 ps (run agc-r1). The
@@ -476,8 +484,11 @@ session, with propagated clocks.
 
 Clock wires of the partition are estimated on M3 during the tree, because
 the global router takes the clock layers (M4 and up) only for the trunk and
-routes leaf nets like signals. The top's are estimated on M6, where the
-router puts its long clock wires (M5 left the leaves 32 ps slow on average). Nets over 50 um are buffered after the tree. Global routing
+routes leaf nets like signals. The partition's tree has no non-default rule.
+Its upper levels meet in the channel between banks 2 and 3 of stage 1, where
+the macros block M4 and four strap pairs take much of M5, and trunk wires at
+double spacing overflowed the routing cells there. The top's clock wires are
+estimated on M6, where the router puts its long ones (M5 left the leaves 32 ps slow on average). Nets over 50 um are buffered after the tree. Global routing
 holds back half of M2 and 40% of M3 and chooses layers by resistance, which
 moved long nets and leaves up to M4 and M5. At the top, M2 to M4 are blocked
 in the strips north and south of the partition while the router runs, so
@@ -493,7 +504,11 @@ partition alone, and repairs no timing.
 Hold repair at the top keeps 14 ps of margin, and scan links between
 registers 10 ps. Two neighbouring flops of one leaf have about 12 ps of hold
 slack on their scan link at FF, so the common margin put a buffer into most
-links (1,410 in run agc-r4).
+links (1,410 in run agc-r4). The partition's clock stage keeps 20 ps and its
+global-route stage 15 ps, and a scan link between two flops of one clock leaf
+10 ps and 8 ps. Links across leaves keep the common margin, because from the
+global route to extraction their slack fell by up to 17.7 ps, against 9.9 ps
+within a leaf (run fft-r5).
 
 Layers
 ------

@@ -22,15 +22,15 @@ pipit_fft,bench_cycles,204417
 pipit_fft,bench_exp_latency_cycles,9464
 pipit_fft,bench_gain_latency_cycles,5
 pipit_fft,bench_msps,122.881
-pipit_fft,cell_area_um2,6987.16
+pipit_fft,cell_area_um2,6750.16
 pipit_fft,core_area_um2,29360.6
 pipit_fft,die_area_um2,30145.4
 pipit_fft,excepted_endpoints,0
 pipit_fft,exceptions,2
-pipit_fft,hold_slack_ns,0.008321
+pipit_fft,hold_slack_ns,0.010449
 pipit_fft,period_ns,0.941
-pipit_fft,power_mw,90.1467
-pipit_fft,setup_slack_ns,0.055369
+pipit_fft,power_mw,89.4453
+pipit_fft,setup_slack_ns,0.055305
 pipit_fft,synth_cells,40034
 pipit_fft,timed_endpoints,19306
-pipit_fft,wire_length_um,295608
+pipit_fft,wire_length_um,289163

@@ -649,3 +649,104 @@ violations. The run wrote no routed database, so agc-r5 has no routed
 figures. Since the ECO stage routes the nets of the routed stage's
 violations again from new guides, the top's detailed route now stops after
 25 passes and leaves what remains to that stage.
+
+Hold buffers of agc-r5 by class
+-------------------------------
+
+The 5,059 hold buffers of agc-r5's clock-tree database (``hold`` and a
+number, all ``BUFx2_ASAP7_75t_R``) were classed by the worst hold path
+through each at FF, with the stage's own estimate (clock wires on M6). The
+database was then timed with every hold buffer removed, for the endpoints
+under the stage's margins (14 ps, scan links 10 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Hold buffers
+     - Endpoints under the margin without them
+     - Largest groups (buffers)
+   * - port
+     - 2,124
+     - 331
+     - ``din_data`` into ``u_detect/in_data`` 1,870 (7.3 a bit), ``ring_in_data`` 159, the partition's outputs into the power unit 63, ``scan_in`` 20
+   * - functional
+     - 1,337
+     - 491
+     - compensation slices to the west station 854, inside the detectors 278, detectors to compensation 59, ring to detectors 53
+   * - SRAM input
+     - 1,005
+     - 367
+     - exponent table write data 895 and address 17, history memories 68, accumulators 25
+   * - scan link
+     - 593
+     - 561
+     - detectors 136, ring 119, power unit 112, compensation 83, classifier 77
+
+The tree builder puts clock gates among its macro sinks, so the top has two
+trees: ``clk`` for the 14 clock gates and ``clk_regs`` for the 1,500
+ungated registers and the SRAM drivers, which share only the port and its
+first buffer (15.7 ps at FF). A path between a gated and an ungated
+register gets 2.4 ps back for reconvergence and pays the 5% derates on two
+latencies of about 290 ps: 30.5 ps on average at FF, against 5.0 ps on a
+scan link inside one leaf. That holds for 417 of the 491 functional
+endpoints and 337 of the 367 SRAM endpoints. The register tree also carries
+long wires (``clkbuf_0_clk_regs`` drives 105.7 fF with 57 ps of slew,
+repeated wires of 70 ps), where the gated tree has chains of buffers, so
+the west station is clocked 15.3 ps after the compensation slices at FF and
+1.6 ps before them at SS::
+
+   252.5 ^ u_comp/g_slice[3].slice[46]$_DFF_P_/CLK     (clk, behind the slice's gate)
+   285.4 ^ u_comp/g_slice[3].slice[46]$_DFF_P_/QN
+   306.0 v u_dout_west/q[238]$_DFF_P_/D
+   291.8 ^ wire17241/Y (BUFx16f_ASAP7_75t_SL)           (clk_regs, 69.9 ps)
+   320.0 ^ u_dout_west/q[238]$_DFF_P_/CLK
+    -2.4   clock reconvergence pessimism
+   -24.9   slack (VIOLATED)
+
+The ``din_data`` bits are timed from the register nearest the mean
+latency, with no reconvergence credit, so an input path pays 30.6 ps of
+derate, 10 ps of uncertainty and about 5 ps of hold against 20.8 ps of
+path. The ``in_data`` registers sit 32.6 ps after that register at FF
+(8.3 ps at SS), on a branch whose stages of 66.6 and 43.2 ps at FF are
+mostly wire, and the mean slack is -65.7 ps. Clocking them earlier moves the need into their fan-out:
+the 509 endpoints fed by them lie at -10 to +40 ps at FF, and a lead of
+30 ps would take about as many buffers there (about 1,040) as it saves at
+the inputs. About 3 buffers a bit (770) are the constraint's own.
+
+The exponent table's driver climbed to ``clkbuf_0_clk_regs`` and was then
+given a repeater, so 73 ps of its path is a long feed and 37 ps the wire to
+the pin at FF. Wire delay does not shrink from SS to FF, and the table is
+clocked 45.4 ps before its ``word_buffer`` registers at SS but 4.3 ps after
+them at FF, with 31 ps of derate because its writers are gated. Its write
+inputs keep 307 ps of setup at SS. The history SRAMs kept 18 to 37 ps of
+lead at FF, and they and the accumulators took 93 buffers.
+
+Scan links: 3,875 links join flops of one leaf and 1,777 cross leaves, on
+331 leaf nets. All 561 links under 10 ps cross leaves, at 5.4 ps on
+average.
+
+Proposed, not run (the top's clock tree is not run outside the chain):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Change
+     - Estimated saving
+   * - functional and SRAM, gated against ungated
+     - one tree: ``-no_insertion_delay`` in the tree build, since the partition's pin and the SRAMs are off the net by then and only the clock gates remain as macro sinks
+     - up to 1,100 (754 endpoints, about 18 ps each)
+   * - SRAM, exponent table
+     - the SRAM drivers aim ahead of their own writers at FF, not of the tree's target, and a long feed gets its repeater before the last rounds of the balance
+     - about 900
+   * - scan link
+     - chains restitched leaf by leaf within each branch after the tree
+     - about 450 (1,777 leaf changes to about 340)
+   * - port
+     - none that does not move the need into the fan-out
+     - none
+
+The estimates overlap, at about 1,950 buffers (140 um2) together. With the
+partition's trial (310 um2) that is 0.8 to 0.9 points of the core, against
+58.6% measured on fft-r2 and agc-r3 and 57% allowed.

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/cts_steps.tcl
 load_stage $build/stitched.odb
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
@@ -7,11 +8,16 @@ estimate_parasitics -placement
 # The global router keeps only the trunk on M4 and up, and routes leaf nets on M2 and M3 like signals. Leaves of
 # the gated branches, whose registers spread over 50 um, then reached 180 ps of wire delay, so each leaf takes
 # the sinks of a 25 um circle at most. Clock wires are estimated on M3, the leaves' layer.
+# The trunk nets get no non-default rule. Their upper levels meet in the channel between banks 2 and 3 of stage 1,
+# where M4 is blocked over both macros and strap pairs take much of M5, and with double spacing each trunk wire
+# took two tracks there. The first global route overflowed in the channel, the router put a delay-chain net
+# below its clock layers, and the next incremental route stopped in GRT-0183 (heap underflow) on that net.
 set_wire_rc -clock -layer M3
 repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 25 -balance_levels -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 25 -balance_levels -repair_clock_nets \
+  -apply_ndr none
 
 # long leaves
 # Every clock net that drives sinks over more than 20 um gets a buffer for its loads in each 12 um square. The
@@ -433,12 +439,176 @@ set offsets [lmap inst $ports {expr {[get_property [sta_pin [$inst findITerm CLK
 puts [format "%d delay buffers on early port registers, port registers %+.1f to %+.1f ps from the mean" $port_delays \
   [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 
+# SRAM clock lead
+# An SRAM holds its inputs for 50 ps at every corner, where a register's clock-to-output time falls to about 30 ps
+# at FF, and the tree builder clocks each SRAM through a chain of delay buffers of its own, up to 22 ps at FF
+# after the registers that write it. Hold repair put four to nine buffers into most write data bits of stages 1
+# to 4 in run fft-r4 (2,795 in all). Each SRAM's chain therefore gives up the buffer nearest the tree, or once
+# only its driver is left takes its clock one level further up, until its inputs meet the hold margin at FF. A
+# step is taken only where the setup slack of the inputs at SS covers its delay, and never onto a net more than
+# 60 um away. A step up that leaves more than 40 ps of slew at the buffer's input is taken back, since two of
+# them reached 66 and 85 ps at SS on a global route in a trial without that check.
+set hold_margin 20
+set setup_margin 50
+set lead_reach 60000
+set lead_slew 40.0
+
+proc worst_slack {pins side corner} {
+  set paths [find_timing_paths -to $pins -path_delay $side -corner $corner -group_path_count 1]
+  if {![llength $paths]} { return 1e6 }
+  return [expr {[[lindex $paths 0] slack] * 1e12}]
+}
+
+# the data inputs that a macro clock pin samples
+proc sampled_inputs {term} {
+  set clock [[$term getMTerm] getName]
+  set pins {}
+  foreach other [[$term getInst] getITerms] {
+    set net [$other getNet]
+    if {![$other isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set name [[$other getMTerm] getName]
+    if {$name in {clk wclk rclk} || ($clock eq "wclk" && ![string match w* $name]) || \
+        ($clock eq "rclk" && ![string match r* $name])} continue
+    lappend pins [sta_pin $other]
+  }
+  return $pins
+}
+
+# a buffer whose every load is a macro clock pin or another such buffer
+proc feeds_macros_only {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+  foreach term [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$term isInputSignal]} continue
+    set load [$term getInst]
+    if {[[$load getMaster] isBlock]} continue
+    if {![feeds_macros_only $load]} { return 0 }
+  }
+  return 1
+}
+
+proc drives_macro {inst} {
+  foreach term [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$term isInputSignal] && [[[$term getInst] getMaster] isBlock]} { return 1 }
+  }
+  return 0
+}
+
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getName] in {clk wclk rclk} && [$term getNet] ne "NULL"} { lappend sram_clocks $term }
+  }
+}
+set lead_start {}
+foreach term $sram_clocks {
+  set pins [sampled_inputs $term]
+  dict set lead_start [iterm_name $term] [list [worst_slack $pins min fast] [worst_slack $pins max slow] \
+    [get_property [sta_pin $term] arrival_max_rise]]
+}
+set lead_removed 0
+set lead_climbs 0
+set lead_held {}
+for {set round 1} {$round <= 10} {incr round} {
+  # the topmost buffer above each SRAM that feeds SRAMs alone, with the largest need and the least room of the
+  # pins below, since an SRAM clocked early loses only setup slack
+  set roots {}
+  foreach term $sram_clocks {
+    set driver [driver_of [$term getNet]]
+    if {$driver eq "NULL"} continue
+    set root [$driver getInst]
+    while {1} {
+      set above [driver_of [[$root findITerm A] getNet]]
+      if {$above eq "NULL" || ![feeds_macros_only [$above getInst]]} break
+      set root [$above getInst]
+    }
+    if {![feeds_macros_only $root]} continue
+    set pins [sampled_inputs $term]
+    set need [expr {$hold_margin - [worst_slack $pins min fast]}]
+    set room [expr {[worst_slack $pins max slow] - $setup_margin}]
+    set name [$root getName]
+    if {[dict exists $roots $name]} {
+      lassign [dict get $roots $name] known_need known_room
+      set need [expr {max($need, $known_need)}]
+      set room [expr {min($room, $known_room)}]
+    }
+    dict set roots $name [list $need $room]
+  }
+  set changed {}
+  dict for {name figures} $roots {
+    lassign $figures need room
+    if {$need < 4.0 || [dict exists $lead_held $name]} continue
+    set root [$block findInst $name]
+    set input [$root findITerm A]
+    if {![drives_macro $root]} {
+      set step [expr {[get_property [sta_pin [$root findITerm Y]] arrival_max_rise] - [get_property [sta_pin $input] arrival_max_rise]}]
+      if {$step > $room} continue
+      set source [$input getNet]
+      set output [[$root findITerm Y] getNet]
+      lappend changed [$source getName]
+      foreach term [$output getITerms] {
+        if {[$term getInst] eq $root} continue
+        $term disconnect
+        $term connect $source
+      }
+      odb::dbInst_destroy $root
+      odb::dbNet_destroy $output
+      incr lead_removed
+      puts [format "SRAM clock lead: round %d, %s removed, %.1f ps at SS" $round $name $step]
+      continue
+    }
+    set parent [driver_of [$input getNet]]
+    if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} continue
+    set upper [[[$parent getInst] findITerm A] getNet]
+    set upper_driver [driver_of $upper]
+    if {$upper_driver eq "NULL"} continue
+    lassign [$upper_driver getAvgXY] found x y
+    lassign [$input getAvgXY] found root_x root_y
+    if {abs($x - $root_x) + abs($y - $root_y) > $lead_reach} continue
+    set step [expr {[get_property [sta_pin $input] arrival_max_rise] - [get_property [sta_pin [[$parent getInst] findITerm A]] arrival_max_rise]}]
+    if {$step > $room} continue
+    set lower [$input getNet]
+    $input disconnect
+    $input connect $upper
+    est::estimate_parasitic_net [sta::find_net [$lower getName]]
+    est::estimate_parasitic_net [sta::find_net [$upper getName]]
+    set slew [get_property [sta_pin $input] slew_max]
+    if {$slew > $lead_slew} {
+      $input disconnect
+      $input connect $lower
+      est::estimate_parasitic_net [sta::find_net [$lower getName]]
+      est::estimate_parasitic_net [sta::find_net [$upper getName]]
+      dict set lead_held $name 1
+      puts [format "SRAM clock lead: round %d, %s kept off %s, %.1f ps of slew at SS" $round $name [$upper getName] $slew]
+      continue
+    }
+    lappend changed [$lower getName] [$upper getName]
+    incr lead_climbs
+    puts [format "SRAM clock lead: round %d, %s onto %s, %.1f ps at SS" $round $name [$upper getName] $step]
+  }
+  if {![llength $changed]} break
+  foreach name [lsort -unique $changed] {
+    est::estimate_parasitic_net [sta::find_net $name]
+  }
+}
+foreach term $sram_clocks {
+  set pins [sampled_inputs $term]
+  lassign [dict get $lead_start [iterm_name $term]] hold setup arrival
+  puts [format "SRAM clock %s: %.1f ps earlier at SS, hold at FF %+.1f to %+.1f ps, setup at SS %+.1f to %+.1f ps" \
+    [iterm_name $term] [expr {$arrival - [get_property [sta_pin $term] arrival_max_rise]}] $hold \
+    [worst_slack $pins min fast] $setup [worst_slack $pins max slow]]
+}
+puts "SRAM clock lead: $lead_removed chain buffers removed, $lead_climbs steps up the tree"
+
 # timing repair against the preview route, setup then hold at both corners
 # Setup is repaired to 50 ps and hold to 20 ps, for what the final route takes back, and hold repair keeps
-# 30 ps of setup.
+# 30 ps of setup. A scan link between two flops of one leaf takes 10 ps: such a link has 10 to 20 ps of hold
+# slack at FF, and the common margin put a buffer into 2,424 links in run fft-r4. Links across leaves keep the
+# common margin, because their slack fell by up to 17.7 ps from the global route to extraction in run fft-r5,
+# against 9.9 ps within a leaf.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 50 -repair_tns 100
-repair_timing -hold -hold_margin 20 -setup_margin 30
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_hold {} $hold_margin 10 30 1
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 

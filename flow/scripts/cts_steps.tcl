@@ -86,16 +86,37 @@ proc cts_repair {{setup_iterations 0} {hold_iterations 0} {partition ""}} {
 # Scan links between registers take a hold margin of their own. A link between neighbours of one leaf has about
 # 12 ps of hold slack at FF, and the margin of 14 ps put one buffer into 1,410 of the 1,489 links that got any
 # (run agc-r4). With 8 ps the worst link lost 6.4 ps from here to global route. Scan input ports keep the
-# common margin, since with their pins beside the chains their paths lost 12 ps.
-proc repair_hold {bound {margin 14} {scan_margin 10}} {
+# common margin, since with their pins beside the chains their paths lost 12 ps. With leaf_only set, only links
+# whose two flops hang on one clock net take the scan margin.
+proc repair_hold {bound {margin 14} {scan_margin 10} {setup_margin 0} {leaf_only 0}} {
   set links {}
   foreach pin [get_pins -quiet -hierarchical -filter "lib_pin_name == SI"] {
-    if {![fed_from_port [sta::sta_to_db_pin $pin]]} { lappend links $pin }
+    set term [sta::sta_to_db_pin $pin]
+    if {[fed_from_port $term] || ($leaf_only && ![within_leaf $term])} continue
+    lappend links $pin
   }
-  repair_timing -hold -hold_margin $scan_margin {*}$bound -verbose
+  repair_timing -hold -hold_margin $scan_margin -setup_margin $setup_margin {*}$bound -verbose
   set_false_path -hold -to $links
-  repair_timing -hold -hold_margin $margin {*}$bound -verbose
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin {*}$bound -verbose
   unset_path_exceptions -hold -to $links
+}
+
+# a scan input whose launching flop, through buffers, shares the capturing flop's clock net
+proc within_leaf {iterm} {
+  set capture [[$iterm getInst] findITerm CLK]
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 50 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach term [$net getITerms] { if {[$term isOutputSignal]} { set driver [$term getInst] } }
+    if {$driver eq ""} { return 0 }
+    if {[[$driver getMaster] isSequential]} {
+      set launch [$driver findITerm CLK]
+      return [expr {$launch ne "NULL" && $capture ne "NULL" && [$launch getNet] eq [$capture getNet]}]
+    }
+    if {![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
 }
 
 # an input pin reached from a port through buffers alone

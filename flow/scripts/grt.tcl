@@ -1,4 +1,5 @@
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/cts_steps.tcl
 load_stage $build/cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -29,14 +30,15 @@ if {$::env(GRT_REPAIR)} {
 
   # Setup is repaired to 50 ps, because the critical endpoints of fft-r2 lost up to 60 ps from the global route
   # to extraction. Hold repair keeps 30 ps of setup, or its buffers took the reset paths to the clock-gate
-  # enables down to 16 ps.
+  # enables down to 16 ps. Scan links within a clock leaf are repaired to 8 ps, since their slack fell by at most
+  # 3.7 ps from here to extraction at 99% of them in run fft-r5.
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 50 -repair_tns 100 -verbose
   global_route -start_incremental
   detailed_placement -max_displacement {2000 400}
   global_route -end_incremental -congestion_report_file $build/reports/congestion_setup.rpt
   estimate_parasitics -global_routing
-  repair_timing -hold -hold_margin 15 -setup_margin 30 -verbose
+  repair_hold {} 15 8 30 1
   global_route -start_incremental
   detailed_placement -max_displacement {2000 400}
   global_route -end_incremental -congestion_report_file $build/reports/congestion_hold.rpt
@@ -53,7 +55,7 @@ if {$::env(GRT_REPAIR)} {
   # A full estimate after the incremental routes put a scan link of stage 9, whose capture leaf runs around
   # stage 4's macro, at -14.2 ps of hold where the repair had left +15.2 ps, so hold is repaired again against it.
   estimate_parasitics -global_routing
-  repair_timing -hold -hold_margin 15 -setup_margin 30 -verbose
+  repair_hold {} 15 8 30 1
   global_route -start_incremental
   detailed_placement -max_displacement {2000 400}
   global_route -end_incremental -congestion_report_file $build/reports/congestion_last_hold.rpt
