@@ -266,6 +266,30 @@ inputs in brackets.
      - not read
      - not read
 
+   * - agc-r6
+     - ``pipit_agc``
+     - 12
+     - routed (11 violations); ECO stage failed; final stage by hand
+     - +2.1 at global route; +10.9 at sign-off without the ECO stage
+     - 0
+     - +2.4 at global route; -9.0 at sign-off without the ECO stage
+     - 0 at global route
+     - 9 routing violations, 6 DRC markers at one spot
+     - 58.6% with the partition
+     - 48,841 top cells with fill apart
+
+   * - fft-r6
+     - ``pipit_fft``
+     - 12
+     - routed, ECO stage, GDS; SIGNOFF PASS
+     - +51.1 at global route; +55.3 at sign-off
+     - 0
+     - +12.0 at global route; +10.4 at sign-off
+     - 0 at global route
+     - 0
+     - not read
+     - not read
+
 The top's utilization counts the partition by its cells and macros. The
 worst top path of agc-2 starts at ``scan_en``, which the flow times from the
 pin so that its buffer tree is built and repaired; in the ``func`` mode of

@@ -750,3 +750,94 @@ Proposed, not run (the top's clock tree is not run outside the chain):
 The estimates overlap, at about 1,950 buffers (140 um2) together. With the
 partition's trial (310 um2) that is 0.8 to 0.9 points of the core, against
 58.6% measured on fft-r2 and agc-r3 and 57% allowed.
+
+Run agc-r6
+----------
+
+agc-r6 is the top rebuilt by the make chain around fft-r5's views (commit
+``95d42e7``, 8 threads), with the detailed route stopped after 25 passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ps)
+     - Hold (ps)
+     - Notes
+   * - clock tree, after repair
+     - +27.4
+     - +10.0
+     - 4,666 hold buffers (5,059 in agc-r5)
+   * - global route, after electrical repair
+     - +2.1
+     - +2.4
+     - overflow 0, 33 slew violations repaired
+   * - detailed route
+     -
+     -
+     - 11 violations after 25 passes (14,606 after the first), 106 minutes, 21.3 GB
+   * - ECO stage, before repair
+     - +10.9
+     - -9.0
+     - 20 slew violations
+   * - ECO stage, estimate after repair
+     - +10.9
+     - +5.0
+     - 139 buffers added, 534 nets routed again among 49,542 held nets
+   * - ECO route
+     -
+     -
+     - 414 violations after 10 passes (2,487 after the first); the stage
+       stops
+
+Nine of the routed stage's 11 violations lie at x 36.7 to 37.0 um and y 82.6
+to 89.6 um, where the M2 to M5 via stacks of the VDD strap at x 36.91 to
+37.03 um meet ``u_feed`` nets on M3 and M4 (3 shorts, 4 spacing, 1 end of
+line). The other two, between ``clk`` and ``rst_n`` and between a delay
+chain and ``gcmd_data[8]``, lie at the south edge near x 44.4 um, and
+sign-off does not report them. The ECO route's violations are mostly M2
+shorts around ``u_detect``'s ``in_data`` and ``beat_data`` registers at
+the west edge, where the new hold buffers went, and among ``u_feed`` and
+``u_ring`` nets.
+
+The routed database was then taken through the final stage by hand in a
+folder of its own, without the ECO stage, and judged with ``signoff run
+signoff/pipit_agc.toml -D layout=FOLDER -j 6`` (not recorded):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - agc-r3
+     - agc-r6 without the ECO stage
+   * - Setup at SS (ps)
+     - -201.6
+     - +10.9
+   * - Hold at FF (ps)
+     - -82.0
+     - -9.0 on 33 endpoints
+   * - Signal slew (ps, limit 320)
+     - 828 on 98 pins
+     - 442 on 20 pins
+   * - Clock-pin slew at TT, port skew at SS (ps)
+     - 66.2, 77.2
+     - 35.1, 44.1
+   * - Static drop, VDD and VSS (%)
+     - 4.55, 4.89
+     - 1.08, 1.73
+   * - Routing violations, DRC markers
+     - 1, 282
+     - 9, 6 (all at one spot)
+   * - LVS
+     - pass
+     - 2 shorts at that spot
+   * - RTL check
+     - 96 registers
+     - pass
+
+The own checks on the same database: the bus plan passes (stations and all
+27 buses), SLVT share 28.0%, utilization 58.6% (fail), flat timing fails at
+FF (hold -21.2 ps in func, -9.0 ps in shift) and passes at SS.
+
+Not run: ``make handoff`` and the scan shift and four-state simulations on
+this netlist.

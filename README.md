@@ -22,32 +22,41 @@ band with the accumulator, history and exponent macros), drawn by
 Figures come from the runs in `runs/` and from `signoff run` on the
 databases that those runs built. `make signoff` ran from a clean checkout
 of commit `8d43e0e` at both levels (fft-r2 and agc-r3), with SIGNOFF OPEN
-at both. The partition's latest build, fft-r5 (commit `95d42e7`), passes
-sign-off (`make signoff-pipit_fft`, SIGNOFF PASS). The top's only routed
-build is still agc-r3, around the old partition fft-r2. Its rebuild around
-fft-r5 (agc-r6) was in detailed routing when these figures were recorded,
-so top figures below name agc-r3 for routed results and agc-r5 (around
-fft-r4) for the global route. The command's figures are in
-`runs/signoff.csv`.
+at both. Since then:
+
+- The partition's chain build fft-r5 (commit `95d42e7`) passes sign-off
+  (`make signoff-pipit_fft`, SIGNOFF PASS), and fft-r6 (commit `70dff6a`,
+  built in a second checkout) passes with 3,138 fewer hold buffers.
+- The top agc-r6 (commit `95d42e7`, around fft-r5) was routed by the make
+  chain, whose ECO stage then failed on it. Its routed database was passed
+  through the final stage by hand, without the ECO stage, and judged with
+  `signoff run signoff/pipit_agc.toml -D layout=FOLDER`: SIGNOFF FAIL. The
+  FAIL items are pending rows that name checks which now pass, and the
+  record check, whose figures are still agc-r3's since the run was not
+  recorded. The checks that stay open are hold at FF, slew at 20 pins, and
+  routing, DRC and LVS at one spot.
+
+Top figures below are agc-r6's without the ECO stage unless named
+otherwise. The command's figures are in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | partition +55.4 ps (fft-r5); top -201.6 ps routed (agc-r3), +6.3 ps at global route (agc-r5) | met in the partition, open at the top |
-| Ring clock | 10 ns | setup met with more than 0.46 ns of slack; hold -6.4 ps at the ring inputs at SS (agc-r3) | open: hold |
-| Hold at FF, TT and SS | 0 ps | partition +8.3 ps (fft-r5); top -108.7 ps at SS routed (agc-r3), +3.4 ps at global route (agc-r5) | met in the partition, open at the top |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | partition +55.4 ps (fft-r5), +55.3 ps (fft-r6); top +10.9 ps | met |
+| Ring clock | 10 ns | setup met in both modes; ring registers' hold at FF down to -3.7 ps | open: hold |
+| Hold at FF, TT and SS | 0 ps | partition +8.3 ps (fft-r5), +10.4 ps (fft-r6); top +2.8 ps at SS, -9.0 ps at FF on 33 endpoints | met in the partition, open at the top |
 | Gain command after its beat | 5 cycles | 5 (workload) | met in RTL simulation and on the final netlists of both levels |
 | Beat in to beat out | 14 cycles | 10 (workload) | met |
 | Exponent table after the symbol's last sample | 12,000 cycles | 9,464 (workload) | met |
 | Throughput | 122.88 Msps | 122.88 (workload) | met |
-| Outline, 2:1 at 56% utilization | 56%, die at most 52,812.5 um2 | 325 x 162.5 um (52,812.5 um2); 56.0% at placement, 58.6% routed (fft-r2 and agc-r3); 5,059 hold buffers at the top in agc-r5 against 8,074 in agc-r3 | open: the routed design is over |
-| Signals on M1 to M7, M8 and M9 for power | | partition on M2 to M5 without violations (fft-r5), top on M2 to M7 with one M4 spacing marker (agc-r3) | met in the partition, open at the top |
-| Static IR drop per rail | 3% (2% top, 1% partition) | partition 0.44% VDD, 0.36% VSS (fft-r5); top 4.89% (agc-r3, old grid) | met in the partition, open at the top |
-| Clock-pin slew at TT | 60 ps | partition 41.0 ps (fft-r5), top 66.2 ps on 1 pin (agc-r3) | met in the partition, open at the top |
-| Port-register skew | 47.1 ps | partition 34.8 ps (fft-r5), top 77.2 ps (agc-r3) | met in the partition, open at the top |
-| SLVT share of cells | 35% | 26.9% of both routed levels (fft-r2 32.2%, agc-r3 21.2%) | met (own check) |
-| Bus plan and its check | pass | stations pass; 5 nets of the status bus cross the partition on M6 (agc-r3); no status net over the partition at global route (agc-r5) | open |
-| Hand-off views | built | GDS, netlist, SPEF and DEF of both levels, LEF and Liberty of the partition (fft-r5, agc-r3); `make handoff` adds the top's LEF, Liberty, mode SDCs and netlist, run on agc-r3 outside the chain | open |
-| SIGNOFF PASS at every level | | partition PASS (fft-r5), top OPEN (agc-r3) | met in the partition, open at the top |
+| Outline, 2:1 at 56% utilization | 56%, die at most 52,812.5 um2 | 325 x 162.5 um (52,812.5 um2); 56.0% at placement, 58.6% routed (fft-r5 and agc-r6); fft-r6 saves 237 um2 (0.46 points) | open: the routed design is over |
+| Signals on M1 to M7, M8 and M9 for power | | partition on M2 to M5 without violations (fft-r5, fft-r6); top on M2 to M7 with 9 violations at one spot in the west band | met in the partition, open at the top |
+| Static IR drop per rail | 3% (2% top, 1% partition) | partition 0.44% VDD, 0.36% VSS; top 1.08% VDD, 1.73% VSS | met |
+| Clock-pin slew at TT | 60 ps | partition 41.0 ps (fft-r5), 31.3 ps (fft-r6); top 35.1 ps | met |
+| Port-register skew | 47.1 ps | partition 34.8 ps (fft-r5), 35.7 ps (fft-r6); top 44.1 ps | met |
+| SLVT share of cells | 35% | 28.0% of both levels (fft-r5 31.2%, agc-r6 24.4%) | met (own check) |
+| Bus plan and its check | pass | stations and all 27 buses pass on agc-r6's routes | met (own check) |
+| Hand-off views | built | GDS, netlist, SPEF and DEF of both levels and the partition's LEF and Liberty; the top's views from `make handoff` ran only on agc-r3 | open |
+| SIGNOFF PASS at every level | | partition PASS (fft-r5, fft-r6); top FAIL (agc-r6 without the ECO stage) | met in the partition, open at the top |
 
 ![routed partition](doc/images/pipit_fft_routed.png)
 
@@ -84,38 +93,52 @@ RTL freeze is declared at commit `0e90bc1` with the outline of
 placed design at 56.0%. Later RTL changes need a reason from a report, a
 review or a failing test.
 
-The partition (fft-r5) passes sign-off. Its grid has strap pairs beside
-every row end next to a macro and a 1.35 um pitch over the two-port column
-(static drop 0.44%). Its clock stage moves late port registers up the tree
-and gives late leaves and registers across a macro from their driver copies
-of the driver, which keeps every clock pin within 41.0 ps at TT and the
-port registers within 34.8 ps. It routed without a violation in 23 passes,
-and the ECO stage found nothing to repair.
+The partition passes sign-off. Its grid has strap pairs beside every row
+end next to a macro and a 1.35 um pitch over the two-port column (static
+drop 0.44%). Its clock stage moves late port registers up the tree, gives
+late leaves and registers across a macro from their driver copies of the
+driver, and, since fft-r6, clocks each SRAM ahead of the registers that
+write it and repairs scan links within a leaf to 10 ps. fft-r6 has 4,396
+hold buffers against 7,534, +10.4 ps of hold and clock pins within 31.3 ps
+at TT. The top has not been built around fft-r6, so the next `make`
+rebuilds the top from its floorplan.
 
-The top's flow routes the nets across the partition straight on M6,
-repairs slew after global routing, holds the symbol counter and the feed's
-event registers in columns at the partition's west edge, puts each chain's
-scan ports over its band, and clocks the SRAMs ahead of their launching
-registers. agc-r5, around fft-r4, reached global route with +6.3 ps of
-setup, +3.4 ps of hold, no overflow and 5,059 hold buffers, and its
-detailed routing reached 7 violations in 22 passes (95 minutes) before the
-run was killed. The top's detailed route now stops after 25 passes and
-leaves what remains to the ECO stage. agc-r6, the top around fft-r5, was
-in detailed routing when this was written.
+The top agc-r6 routes the nets across the partition straight on M6,
+repairs slew after global routing, holds the stations in their columns,
+and clocks the SRAMs ahead of their launching registers. It reached global
+route with +2.1 ps of setup, +2.4 ps of hold, no overflow and 4,666 hold
+buffers, and detailed routing left 11 violations after 25 passes. Without
+the ECO stage it meets setup (+10.9 ps), static drop (1.08% and 1.73%),
+clock-pin slew, port skew, the RTL check and the bus plan, and the power
+grid's DRC markers of agc-r3 are gone. It misses hold at FF by 9.0 ps on 33
+endpoints (scan links and the `in_data` registers at the west edge, and
+ring registers by up to 3.7 ps), slew on 20 pins of long-wire buffers (442
+ps against 320 ps), and has 9 routing violations at one strap pair's via
+stacks among `u_feed` nets (x 36.7 to 37.0 um), which give its DRC markers
+and 2 LVS shorts.
 
-An ECO stage runs between detailed routing and fill at both levels. It
-repairs setup by sizing, hold, slew and capacitance with buffers, and
-routes the changed nets again among the kept wires, which it holds as fixed
-metal, and the nets that the routed stage left in a violation. Each new
-wire is checked again in a session of its own. On a copy of fft-r4's
-routed database it cleared an M4 short in about 9 minutes. The top has not
-been through it.
+The ECO stage repairs setup by sizing, hold, slew and capacitance with
+buffers, and routes the changed nets again among the kept wires, which it
+holds as fixed metal. On the partition it routed single violations clean.
+On agc-r6 it added 139 buffers (hold +5.0 ps estimated) and routed 534
+nets again among 49,542 held ones, which ended at 414 violations after 10
+passes, mostly M2 shorts around the west edge's `in_data` registers. The
+stage then stops, as written, so `make final-pipit_agc` fails there. The
+cause and a fix are being traced; until then the top has no database from
+the chain beyond detailed routing.
 
-Open: timing, electrical rules, clocks, IR drop, DRC, routing and the RTL
-check at the top until agc-r6 is routed and signed off, utilization
-(58.6%), the bus plan's layer part, flat timing, and the top's hand-off
-views from the chain. The design is not signed off; every open check is
-listed in `signoff/pending`.
+Open: hold at FF, slew on 20 pins, routing, DRC and LVS at the top, the
+top's ECO stage, utilization (58.6%), flat timing (hold -21.2 ps at FF in
+func), and the top's hand-off views from the chain. The design is not
+signed off. Every open check is listed in `signoff/pending`.
+
+Weaknesses found and not yet fixed: in fft-r5 a clock gate's pin
+(stage 2's slot gate) reads 117 ps and a clock buffer's input 245 ps at
+TT, which sign-off's clock-pin figure, taken at the registers, does not
+show. About 1,870 top hold buffers sit on the `din_data` inputs into
+`u_detect`, and about 1,100 between the gated and ungated trees of the
+top, which the tree builder balances as separate trees. No case reaches
+exponent values of 32 or more before the clamp.
 
 ## Use
 
