@@ -841,3 +841,83 @@ FF (hold -21.2 ps in func, -9.0 ps in shift) and passes at SS.
 
 Not run: ``make handoff`` and the scan shift and four-state simulations on
 this netlist.
+
+ECO stage on agc-r6
+-------------------
+
+agc-r6's detailed route stopped after its 25 passes with 11 violations, all
+but two of them against ``VDD`` and ``VSS`` among ``u_feed``'s nets at x 36.7
+to 37.0 um. The ECO stage then repaired timing on the extracted routes
+(setup +10.9 ps, hold -9.0 ps at FF and 20 slew violations before) and
+stopped::
+
+   eco: routing violations, ECO 414
+   eco: the routes have 414 violations, the routed stage had 11
+
+Of its 139 new cells, 119 were BUFx2 hold buffers. Of those, 63 stand at the
+west edge (x under 16 um, y 70 to 135 um) on the ``u_detect`` port registers
+and their scan links, and 49 elsewhere in the west band (``u_ring``,
+``u_dout_west``, ``u_comp``). The other 20 were BUFx16f from ``repair_design``,
+one on each net across the partition whose far-end buffer was over the
+320 ps limit (worst ``wire18605/A`` at 441.9 ps). Each of those nets was
+already driven by a BUFx16f at the band edge. The repair put its buffer on
+the Steiner route over the partition, and the legalizer moved it back into
+the west band, up to 53.3 um, to x 24.8 to 31.5 um beside the drivers. Every
+one of the 414 violations names a net that was routed again, 413 lie within
+10 um of a new cell, and 395 within 0.5 um of a changed net's guides on M1 to
+M3. 280 are against held wires and 96 against the disconnected pins of held
+nets. The largest cluster (167 in x 30 to 35 um, y 70 to 75 um) is where the
+BUFx16f and four hold buffers of ``u_dout_west`` stand, in 5 um bins at 77%
+to 91% cell density against a median of 51% for the west band. Over the ten
+passes the count fell slowly (2,635, 1,431, 1,189, 907, 737, 640, 549, 467,
+446, 423, 414), with the M2 shorts at 211 to the end.
+
+The stage now keeps the nets across the partition out of ``repair_design``,
+as the global-route stage does, and leaves a halo of nets unheld. A net keeps
+its wire as one of the router's own if it has a wire on M1 to M3 within 2 um
+of a new or moved cell or of a violation of the routed stage, or in a changed
+net's guide on M1 to M3. Clock nets with a non-default rule stay held. The
+check rounds also check the wires of the nets in the halo. Trial on a copy of
+agc-r6's routed database, at 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - agc-r6 ECO stage
+     - Trial
+   * - Cells added
+     - 139 (20 BUFx16f, 119 BUFx2)
+     - 117 (BUFx2)
+   * - Hold at FF, estimate (ps)
+     - +5.0
+     - +5.0
+   * - Nets routed again (changed, under new cells)
+     - 289, 245
+     - 246, 180
+   * - Nets held, nets in the halo
+     - 49,542, none
+     - 39,554, 10,074
+   * - Violations after each pass
+     - 2,635 to 414 (above)
+     - 2,048, 1,063, 1,005, 427, 314, 268, 236, 230, 225, 220, 193
+   * - Stage time and peak memory
+     - about 16 minutes, router peak 15.8 GB
+     - 41.7 minutes, 20.7 GB
+
+The trial also stopped, with 193 violations. The M2 shorts fell from 211 to
+31. Of the 193, 89 lie between a net of the halo and a held wire (63 of them
+line-end keep-outs on M3 and M6), 47 between a changed net and a net of the
+halo, and 36 between a changed net and a held wire. The first class is the
+line-end effect where kept wires meet held ones, which the partition trial
+showed at its window's fringe, and the curve shows no convergence towards
+the routed stage's 11, so more passes were not tried. The partition's ECO
+stage on fft-r5's routed database still finds nothing to repair and writes
+a database identical to the chain's.
+
+The 20 nets across the partition stay over the slew limit on the routed
+parasitics, since no buffer can stand over the partition. They need a fix
+before detailed routing (the far-end buffer's input or the route's layers),
+which was not tried. Not run: the check rounds, extraction after the ECO and
+the final stage on the top, since no ECO database was written, and the halo
+on the partition with a change to route.

@@ -85,7 +85,33 @@ global_route -start_incremental
 # alone, and slew and capacitance with Steiner trees of the placement. Hold buffers go in at the loads and
 # need no tree.
 est::set_parasitics_src placement
+
+# A net across a hardened partition takes no buffer, as in the global-route stage. On agc-r6 the repair put
+# one BUFx16f on each of 20 such nets, the legalizer moved them up to 53 um back into the west band beside
+# their drivers, and 94 of the 414 routing violations lay on their nets.
+set crossing {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [string match fake* [$master getName]]} continue
+  set box [$inst getBBox]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set sides {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$x < [$box xMin]} { dict set sides west 1 } elseif {$x > [$box xMax]} { dict set sides east 1 }
+    }
+    if {[dict size $sides] == 2} { lappend crossing [get_nets [$net getName]] }
+  }
+}
+record "partition crossings, not buffered" [llength $crossing]
+if {[llength $crossing]} {
+  set_dont_touch $crossing
+}
 repair_design -slew_margin 0 -cap_margin 0
+if {[llength $crossing]} {
+  unset_dont_touch $crossing
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
@@ -195,12 +221,52 @@ foreach inst $free {
   }
 }
 
-lassign [hold_wires $block $zones $bucket] held blocked
+# Held wires leave the router no room to move a neighbour. On agc-r6, with every other wire held, the route of
+# 534 nets ended at 414 violations after ten passes (2,487 after the first), 413 of them within 10 um of a new
+# cell and 395 within 0.5 um of a changed net's guides on M1 to M3. So nets with wires on M1 to M3 around each
+# new or moved cell, each violation of the routed stage and the low guides of each changed net keep their
+# wires as the router's own, which it may rip up and route again. Clock nets with a non-default rule stay held,
+# since the router drops their taper.
+set halo_width 2000
+set halo {}
+proc add_halo {x1 y1 x2 y2} {
+  upvar halo halo bucket bucket
+  for {set x [expr {$x1 / $bucket}]} {$x <= $x2 / $bucket} {incr x} {
+    for {set y [expr {$y1 / $bucket}]} {$y <= $y2 / $bucket} {incr y} {
+      dict lappend halo $x,$y [list $x1 $y1 $x2 $y2]
+    }
+  }
+}
+foreach inst $free {
+  set box [$inst getBBox]
+  add_halo [expr {[$box xMin] - $halo_width}] [expr {[$box yMin] - $halo_width}] \
+    [expr {[$box xMax] + $halo_width}] [expr {[$box yMax] + $halo_width}]
+}
+set dbu [$block getDbUnitsPerMicron]
+set channel [open $build/reports/route_drc.rpt]
+foreach {all x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [read $channel]] {
+  add_halo [expr {round($x1 * $dbu) - $halo_width}] [expr {round($y1 * $dbu) - $halo_width}] \
+    [expr {round($x2 * $dbu) + $halo_width}] [expr {round($y2 * $dbu) + $halo_width}]
+}
+close $channel
+foreach name $changed {
+  foreach guide [[$block findNet $name] getGuides] {
+    if {[[$guide getLayer] getName] ni {M1 M2 M3}} continue
+    set box [$guide getBox]
+    add_halo [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
+lassign [hold_wires $block $zones $bucket $halo] held blocked kept
 set changed [concat $changed $blocked]
 record "nets under new cells routed again" [llength $blocked]
 record "nets held as fixed wiring" [expr {[llength $held] / 4}]
+record "nets free around the changes" [llength $kept]
 set channel [open $build/reports/eco_nets.txt w]
 puts $channel [join [lsort $changed] \n]
+close $channel
+set channel [open $build/reports/eco_free.txt w]
+puts $channel [join [lsort $kept] \n]
 close $channel
 
 # The changed nets get guides around the held wiring. Those kept from the routed stage led a net back into the

@@ -16,6 +16,14 @@ set channel [open $build/reports/eco_nets.txt]
 set nets [split [string trim [read $channel]] \n]
 close $channel
 
+# the nets left free around the changes may have moved too, so their wires are checked as well
+set checked $nets
+if {[file exists $build/reports/eco_free.txt]} {
+  set channel [open $build/reports/eco_free.txt]
+  set checked [concat $nets [split [string trim [read $channel]] \n]]
+  close $channel
+}
+
 # The router reads the design once a session, so a session either checks or routes.
 if {$::env(ECO_STEP) eq "route"} {
   set channel [open $build/reports/eco_check.txt]
@@ -64,7 +72,7 @@ set walk [odb::new_dbWirePathItr]
 set path [odb::new_dbWirePath]
 set shape [odb::new_dbWirePathShape]
 set windows {}
-foreach name $nets {
+foreach name $checked {
   set wire [[$block findNet $name] getWire]
   if {$wire eq "NULL"} continue
   $walk begin $wire
@@ -96,7 +104,7 @@ foreach key [dict keys $windows] {
   foreach {all sources x1 y1 x2 y2} [regexp -all -inline \
       {srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
     set names [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]
-    if {![llength [lmap name $names {if {$name in $nets} {set name} continue}]]} continue
+    if {![llength [lmap name $names {if {$name in $checked} {set name} continue}]]} continue
     set edge 0
     foreach {low high lower upper} [list $x1 $x2 $bx1 $bx2 $y1 $y2 $by1 $by2] {
       foreach value [list [expr {round($low * $dbu)}] [expr {round($high * $dbu)}]] {

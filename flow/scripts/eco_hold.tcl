@@ -6,17 +6,22 @@
 # is detached meanwhile. Its cell pins are disconnected too, since the router fails (signal 11) on cell pins of
 # special signal nets, and its guides are set aside, since it refuses them on special nets (DRT-0218). A kept
 # wire on M1 or M2 over a cell that was placed here would block that cell's pins, so its net is routed again.
-proc hold_wires {block zones bucket} {
+# A net with a wire on M1 to M3 in one of the halo boxes keeps its wire unheld, so that the router can move it,
+# unless it has a non-default rule.
+proc hold_wires {block zones bucket {halo {}}} {
   set walk [odb::new_dbWirePathItr]
   set path [odb::new_dbWirePath]
   set shape [odb::new_dbWirePathShape]
   set held {}
   set blocked {}
+  set kept {}
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL" || [$net isSpecial]} continue
     set shapes {}
     set blocking 0
+    set near 0
+    set rule [$net getNonDefaultRule]
     $walk begin $wire
     while {[$walk getNextPath $path]} {
       while {[$walk getNextShape $shape]} {
@@ -33,24 +38,21 @@ proc hold_wires {block zones bucket} {
           lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
           set layer [[$box getTechLayer] getName]
         }
-        if {$blocking || [dict size $zones] == 0 || $layer ni {M1 M2}} continue
         lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
-        for {set x [expr {$x1 / $bucket}]} {$x <= $x2 / $bucket} {incr x} {
-          for {set y [expr {$y1 / $bucket}]} {$y <= $y2 / $bucket} {incr y} {
-            if {![dict exists $zones $x,$y]} continue
-            foreach zone [dict get $zones $x,$y] {
-              lassign $zone zx1 zy1 zx2 zy2
-              if {$x1 < $zx2 && $x2 > $zx1 && $y1 < $zy2 && $y2 > $zy1} {
-                set blocking 1
-              }
-            }
-          }
+        if {!$near && $rule eq "NULL" && [dict size $halo] && $layer in {M1 M2 M3}} {
+          set near [overlaps $halo $bucket $x1 $y1 $x2 $y2]
         }
+        if {$blocking || [dict size $zones] == 0 || $layer ni {M1 M2}} continue
+        set blocking [overlaps $zones $bucket $x1 $y1 $x2 $y2]
       }
     }
     if {$blocking} {
       odb::dbWire_destroy $wire
       lappend blocked [$net getName]
+      continue
+    }
+    if {$near} {
+      lappend kept [$net getName]
       continue
     }
     set special [odb::dbSWire_create $net ROUTED]
@@ -72,7 +74,23 @@ proc hold_wires {block zones bucket} {
     $net setSpecial
     lappend held $net $wire $terms $guides
   }
-  return [list $held $blocked]
+  return [list $held $blocked $kept]
+}
+
+# whether a box overlaps one in the bucketed boxes
+proc overlaps {boxes bucket x1 y1 x2 y2} {
+  for {set x [expr {$x1 / $bucket}]} {$x <= $x2 / $bucket} {incr x} {
+    for {set y [expr {$y1 / $bucket}]} {$y <= $y2 / $bucket} {incr y} {
+      if {![dict exists $boxes $x,$y]} continue
+      foreach box [dict get $boxes $x,$y] {
+        lassign $box bx1 by1 bx2 by2
+        if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
 }
 
 proc release_wires {held} {

@@ -122,13 +122,18 @@ buffers, and routes the changed nets again among the kept wires, which it
 holds as fixed metal. On the partition it routed single violations clean.
 On agc-r6 it added 139 buffers (hold +5.0 ps estimated) and routed 534
 nets again among 49,542 held ones, which ended at 414 violations after 10
-passes, mostly M2 shorts around the west edge's `in_data` registers. The
-stage then stops, as written, so `make final-pipit_agc` fails there. The
-cause and a fix are being traced; until then the top has no database from
-the chain beyond detailed routing.
+passes, so the stage stopped and `make final-pipit_agc` fails there. Of its
+cells, 20 were slew buffers on nets across the partition that the
+legalizer moved back beside their drivers, and the rest hold buffers in
+the densest spots of the west band. The stage now keeps nets across the
+partition out of its slew repair and leaves the wires around each change
+free for the router to move. On a copy of agc-r6's routed database that
+ended at 193 violations (41.7 minutes, 20.7 GB), so the top's ECO route
+still does not converge, and the 20 crossing nets stay over the slew limit.
+The partition's ECO result is unchanged by it.
 
 Open: hold at FF, slew on 20 pins, routing, DRC and LVS at the top, the
-top's ECO stage, utilization (58.6%), flat timing (hold -21.2 ps at FF in
+top's ECO stage (193 violations in its trial), utilization (58.6%), flat timing (hold -21.2 ps at FF in
 func), and the top's hand-off views from the chain. The design is not
 signed off. Every open check is listed in `signoff/pending`.
 
