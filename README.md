@@ -163,8 +163,10 @@ exponent values of 32 or more before the clamp.
 | `python3 model/gen_cases.py` | regenerates the test cases under `tests/cases` from the reference model |
 
 `build/` may be a link to a folder outside the checkout. Every stage is
-redone when the content of its inputs changes. Pin the thread count
-(`NUM_CORES=8`), since it is part of every stage's inputs.
+redone when the content of its inputs changes. Pin the thread count,
+since it is part of every stage's inputs: the Makefile's default of 4 is
+what continuous integration uses, and every layout run recorded here used
+`NUM_CORES=8`, so a `make` without it builds both levels again.
 
 ## Tools
 
