@@ -290,6 +290,18 @@ inputs in brackets.
      - not read
      - not read
 
+   * - fft-r7
+     - ``pipit_fft``
+     - 12
+     - fft-r6 through the reworked ECO stage, GDS; SIGNOFF PASS
+     - +55.3 at sign-off
+     - 0
+     - +5.7 at sign-off
+     - 0 at global route
+     - 0
+     - not read
+     - not read
+
 The top's utilization counts the partition by its cells and macros. The
 worst top path of agc-2 starts at ``scan_en``, which the flow times from the
 pin so that its buffer tree is built and repaired; in the ``func`` mode of

@@ -27,10 +27,10 @@ pipit_fft,core_area_um2,29360.6
 pipit_fft,die_area_um2,30145.4
 pipit_fft,excepted_endpoints,0
 pipit_fft,exceptions,2
-pipit_fft,hold_slack_ns,0.010449
+pipit_fft,hold_slack_ns,0.005747
 pipit_fft,period_ns,0.941
-pipit_fft,power_mw,89.4453
-pipit_fft,setup_slack_ns,0.055305
+pipit_fft,power_mw,89.4536
+pipit_fft,setup_slack_ns,0.05527
 pipit_fft,synth_cells,40034
 pipit_fft,timed_endpoints,19306
-pipit_fft,wire_length_um,289163
+pipit_fft,wire_length_um,289190

@@ -25,8 +25,10 @@ of commit `8d43e0e` at both levels (fft-r2 and agc-r3), with SIGNOFF OPEN
 at both. Since then:
 
 - The partition's chain build fft-r5 (commit `95d42e7`) passes sign-off
-  (`make signoff-pipit_fft`, SIGNOFF PASS), and fft-r6 (commit `70dff6a`,
-  built in a second checkout) passes with 3,138 fewer hold buffers.
+  (`make signoff-pipit_fft`, SIGNOFF PASS). fft-r6 (commit `70dff6a`,
+  built in a second checkout) passes with 3,138 fewer hold buffers, and
+  fft-r7, fft-r6 through the ECO stage of commit `3e41541` (the current
+  scripts), passes with hold at +5.7 ps.
 - The top agc-r6 (commit `95d42e7`, around fft-r5) was routed by the make
   chain, whose ECO stage then failed on it. Its routed database was passed
   through the final stage by hand, without the ECO stage, and judged with
@@ -43,20 +45,20 @@ otherwise. The command's figures are in `runs/signoff.csv`.
 |---|---|---|---|
 | Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | partition +55.4 ps (fft-r5), +55.3 ps (fft-r6); top +10.9 ps | met |
 | Ring clock | 10 ns | setup met in both modes; ring registers' hold at FF down to -3.7 ps | open: hold |
-| Hold at FF, TT and SS | 0 ps | partition +8.3 ps (fft-r5), +10.4 ps (fft-r6); top +2.8 ps at SS, -9.0 ps at FF on 33 endpoints | met in the partition, open at the top |
+| Hold at FF, TT and SS | 0 ps | partition +8.3 ps (fft-r5), +10.4 ps (fft-r6), +5.7 ps (fft-r7); top +2.8 ps at SS, -9.0 ps at FF on 33 endpoints | met in the partition, open at the top |
 | Gain command after its beat | 5 cycles | 5 (workload) | met in RTL simulation and on the final netlists of both levels |
 | Beat in to beat out | 14 cycles | 10 (workload) | met |
 | Exponent table after the symbol's last sample | 12,000 cycles | 9,464 (workload) | met |
 | Throughput | 122.88 Msps | 122.88 (workload) | met |
 | Outline, 2:1 at 56% utilization | 56%, die at most 52,812.5 um2 | 325 x 162.5 um (52,812.5 um2); 56.0% at placement, 58.6% routed (fft-r5 and agc-r6); fft-r6 saves 237 um2 (0.46 points) | open: the routed design is over |
-| Signals on M1 to M7, M8 and M9 for power | | partition on M2 to M5 without violations (fft-r5, fft-r6); top on M2 to M7 with 9 violations at one spot in the west band | met in the partition, open at the top |
+| Signals on M1 to M7, M8 and M9 for power | | partition on M2 to M5 without violations (fft-r5 to fft-r7); top on M2 to M7 with 9 violations at one spot in the west band | met in the partition, open at the top |
 | Static IR drop per rail | 3% (2% top, 1% partition) | partition 0.44% VDD, 0.36% VSS; top 1.08% VDD, 1.73% VSS | met |
 | Clock-pin slew at TT | 60 ps | partition 41.0 ps (fft-r5), 31.3 ps (fft-r6); top 35.1 ps | met |
 | Port-register skew | 47.1 ps | partition 34.8 ps (fft-r5), 35.7 ps (fft-r6); top 44.1 ps | met |
 | SLVT share of cells | 35% | 28.0% of both levels (fft-r5 31.2%, agc-r6 24.4%) | met (own check) |
 | Bus plan and its check | pass | stations and all 27 buses pass on agc-r6's routes | met (own check) |
 | Hand-off views | built | GDS, netlist, SPEF and DEF of both levels and the partition's LEF and Liberty; the top's views from `make handoff` ran only on agc-r3 | open |
-| SIGNOFF PASS at every level | | partition PASS (fft-r5, fft-r6); top FAIL (agc-r6 without the ECO stage) | met in the partition, open at the top |
+| SIGNOFF PASS at every level | | partition PASS (fft-r5, fft-r6, fft-r7); top FAIL (agc-r6 without the ECO stage) | met in the partition, open at the top |
 
 ![routed partition](doc/images/pipit_fft_routed.png)
 
@@ -100,8 +102,9 @@ late leaves and registers across a macro from their driver copies of the
 driver, and, since fft-r6, clocks each SRAM ahead of the registers that
 write it and repairs scan links within a leaf to 10 ps. fft-r6 has 4,396
 hold buffers against 7,534, +10.4 ps of hold and clock pins within 31.3 ps
-at TT. The top has not been built around fft-r6, so the next `make`
-rebuilds the top from its floorplan.
+at TT. Through the current ECO stage (fft-r7) its hold is +5.7 ps. The top
+has not been built around fft-r6 or fft-r7, so the next `make` rebuilds
+the top from its floorplan.
 
 The top agc-r6 routes the nets across the partition straight on M6,
 repairs slew after global routing, holds the stations in their columns,
@@ -130,7 +133,8 @@ partition out of its slew repair and leaves the wires around each change
 free for the router to move. On a copy of agc-r6's routed database that
 ended at 193 violations (41.7 minutes, 20.7 GB), so the top's ECO route
 still does not converge, and the 20 crossing nets stay over the slew limit.
-The partition's ECO result is unchanged by it.
+On the partition it routed fft-r6's one short clean, but its check
+rounds' routes took hold from +10.4 to +5.7 ps (fft-r7).
 
 Open: hold at FF, slew on 20 pins, routing, DRC and LVS at the top, the
 top's ECO stage (193 violations in its trial), utilization (58.6%), flat timing (hold -21.2 ps at FF in
@@ -143,7 +147,9 @@ TT, which sign-off's clock-pin figure, taken at the registers, does not
 show. About 1,870 top hold buffers sit on the `din_data` inputs into
 `u_detect`, and about 1,100 between the gated and ungated trees of the
 top, which the tree builder balances as separate trees. No case reaches
-exponent values of 32 or more before the clamp.
+exponent values of 32 or more before the clamp. The partition's hold of
++5.7 ps in fft-r7 is about what flat timing across the hierarchy costs
+inside a block (4 to 6 ps).
 
 ## Use
 
