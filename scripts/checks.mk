@@ -57,30 +57,40 @@ check-utilization-bad:
 	cat build/checks/utilization_bad/check.log
 	grep -q "^FAIL utilization: .*core not 2:1" build/checks/utilization_bad/check.log
 
-# flat timing of both levels, one sta session for each mode and corner; a session without a verdict fails
-flat_session = $(check_env) CHECK_AGC_SPEF=$(4) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) \
-  timeout 1800 sta -no_init -no_splash -exit -threads 3 scripts/flat_timing.tcl > $(3)/$(1).$(2).log 2>&1; \
+# flat timing of both levels, one sta session for each mode and corner; a session without a verdict fails.
+# The nets across the partition's pins get both levels' pieces in one network first (scripts/stitch_spef.py).
+flat_stitch = python3 scripts/stitch_spef.py $(1) $(2) u_fft $(3)/pipit_agc.spef $(3)/pipit_fft.spef > $(3)/stitch.log 2>&1; \
+  status=$$?; cat $(3)/stitch.log; exit $$status
+flat_session = $(check_env) CHECK_AGC_SPEF=$(3)/pipit_agc.spef CHECK_FFT_SPEF=$(3)/pipit_fft.spef FLAT_MODE=$(1) \
+  FLAT_CORNER=$(2) FLAT_OUT=$(3) timeout 1800 sta -no_init -no_splash -exit -threads 3 scripts/flat_timing.tcl \
+  > $(3)/$(1).$(2).log 2>&1; \
   grep "^flat-timing\|^PASS \|^FAIL " $(3)/$(1).$(2).log; \
   grep -q "^PASS \|^FAIL " $(3)/$(1).$(2).log || echo "FAIL flat-timing $(1) $(2): no verdict, see $(3)/$(1).$(2).log"
 
 check-flat-timing:
 	mkdir -p build/checks/flat_timing
+	$(call flat_stitch,$(CHECK_AGC_SPEF),$(CHECK_FFT_SPEF),build/checks/flat_timing)
 	status=0; \
 	for session in func:slow func:fast shift:slow shift:fast; do \
 	  mode=$${session%:*}; \
 	  corner=$${session#*:}; \
-	  $(call flat_session,$$mode,$$corner,build/checks/flat_timing,$(CHECK_AGC_SPEF)); \
+	  $(call flat_session,$$mode,$$corner,build/checks/flat_timing); \
 	  grep -q "^PASS " build/checks/flat_timing/$$mode.$$corner.log || status=1; \
 	done; \
 	exit $$status
 
-# the top's SPEF without the dout_valid net
+# the top's SPEF without the dout_valid net, which the check must name; and the partition's SPEF without the
+# net of its clk port, which the stitch must refuse
 check-flat-timing-bad:
-	mkdir -p build/checks/flat_timing_bad
-	tclsh tests/cases/flat_timing_bad/drop_net.tcl $(CHECK_AGC_SPEF) build/checks/flat_timing_bad/pipit_agc.spef
-	$(call flat_session,func,slow,build/checks/flat_timing_bad,build/checks/flat_timing_bad/pipit_agc.spef)
+	mkdir -p build/checks/flat_timing_bad build/checks/flat_timing_bad/port
+	tclsh tests/cases/flat_timing_bad/drop_net.tcl $(CHECK_AGC_SPEF) build/checks/flat_timing_bad/dropped.spef dout_valid
+	$(call flat_stitch,build/checks/flat_timing_bad/dropped.spef,$(CHECK_FFT_SPEF),build/checks/flat_timing_bad)
+	$(call flat_session,func,slow,build/checks/flat_timing_bad)
 	grep -q "^FAIL flat-timing func slow: .* [1-9][0-9]* nets without parasitics" build/checks/flat_timing_bad/func.slow.log
 	grep -q "no parasitics on net dout_valid," build/checks/flat_timing_bad/func.slow.log
+	tclsh tests/cases/flat_timing_bad/drop_net.tcl $(CHECK_FFT_SPEF) build/checks/flat_timing_bad/port/dropped.spef clk
+	! ( $(call flat_stitch,$(CHECK_AGC_SPEF),build/checks/flat_timing_bad/port/dropped.spef,build/checks/flat_timing_bad/port) )
+	grep -q "^stitch_spef: partition ports without a net: clk" build/checks/flat_timing_bad/port/stitch.log
 
 # the testbench on r5_overrun with one clamped exponent of a delivered table at 0, as a four-bit wrap would give
 bench_sources = rtl/pipit_pkg.sv $(filter-out rtl/pipit_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard tb/macros/*.sv) tb/pipit_tb.sv

@@ -69,9 +69,9 @@ if {$mode eq "shift"} {
 }
 
 # parasitics on every loaded net
-# OpenSTA keeps one parasitic network for each flat net, so a net that crosses the partition's pins keeps the
-# piece of the level read last and misses the other level's pins. Those nets are counted apart; any other driver
-# that misses a load, or has loads and no parasitics at all, fails.
+# OpenSTA keeps one parasitic network for each flat net. The nets across the partition's pins come stitched
+# (scripts/stitch_spef.py): the top's piece and the partition's piece joined at the pin, in the top's SPEF.
+# Any driver that misses a load, or has loads and no parasitics at all, fails.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
@@ -120,20 +120,7 @@ foreach driver $unannotated_drivers {
     lappend missing $driver
   }
 }
-set boundary 0
-dict for {driver loads} $partial_loads {
-  set same 0
-  foreach load $loads {
-    if {[string match u_fft/* $load] == [string match u_fft/* $driver]} {
-      incr same
-    }
-  }
-  if {$same || ![llength $loads]} {
-    lappend missing $driver
-  } else {
-    incr boundary
-  }
-}
+set missing [concat $missing [dict keys $partial_loads]]
 foreach driver [lrange $missing 0 9] {
   puts "$label: no parasitics on net [get_full_name [net_of $driver]], driven by $driver"
 }
@@ -164,8 +151,8 @@ if {$slack > 1e12} {
 report_checks -path_delay $side -group_path_count 5 -digits 1 > $::env(FLAT_OUT)/$mode.$corner.rpt
 set endpoint [get_full_name [[sta::worst_slack_vertex $side] pin]]
 
-set summary [format "worst %s %.1f ps at %s, %d nets without parasitics, %d unconstrained endpoints; %d nets across the partition's pins keep one level's parasitics" \
-  $check $slack $endpoint [llength $missing] $endpoints $boundary]
+set summary [format "worst %s %.1f ps at %s, %d nets without parasitics or with loads outside them, %d unconstrained endpoints" \
+  $check $slack $endpoint [llength $missing] $endpoints]
 if {$slack < 0 || [llength $missing] || $endpoints} {
   fail $summary
 }

@@ -1,7 +1,6 @@
-# A copy of the top's SPEF without the parasitics of the dout_valid net, as an extraction that lost
-# one net would give. The flat timing check must name it.
-lassign $argv input output
-set net dout_valid
+# A copy of a SPEF without the parasitics of one net (the top's dout_valid, or the net of the partition's clk
+# port), as an extraction that lost one net would give. The flat timing check must name it.
+lassign $argv input output net
 set name $net
 set in [open $input]
 set out [open $output w]
