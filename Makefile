@@ -213,27 +213,51 @@ $(PIPIT_FFT_VIEWS) &: $(firstword $(VIEW_SOURCE)) build/pipit_fft/views.hash
 	done
 views: $(PIPIT_FFT_VIEWS)
 
-# hand-off views of the top from its routed database: LEF, Liberty of each corner in a session of its own,
-# and the SDC of each mode
-PIPIT_AGC_VIEWS = build/pipit_agc/views/pipit_agc.lef $(foreach corner,slow typical fast,build/pipit_agc/views/pipit_agc_$(corner).lib) \
-                  $(foreach mode,func shift,build/pipit_agc/views/pipit_agc_$(mode).sdc) build/pipit_agc/views/pipit_agc.v
-build/pipit_agc/views.hash: FORCE
-	$(call hash,build/pipit_agc/final.odb build/pipit_agc/final.spef flow/scripts/views.tcl flow/scripts/handoff_sdc.tcl \
-	  flow/scripts/handoff_netlist.tcl \
-	  constraints/pipit_agc.func.sdc constraints/pipit_agc.shift.sdc,$(call stage_env,pipit_agc))
-$(PIPIT_AGC_VIEWS) &: build/pipit_agc/final.odb build/pipit_agc/views.hash
-	mkdir -p build/pipit_agc/views
-	for corner in slow typical fast; do \
-	  $(call stage_env,pipit_agc) VIEW_CORNER=$$corner VIEW_STAGE=final $(OPENROAD) flow/scripts/views.tcl \
-	    > build/pipit_agc/views_$$corner.log 2>&1 || { tail -20 build/pipit_agc/views_$$corner.log; exit 1; }; \
+# hand-off views of each level from its routed database, in build/LEVEL/handoff: the GDS with fill (the top's
+# merged with the partition's), the LEF abstract, the Liberty model of each mode at SS, TT and FF (each in a
+# session of its own, without the driving cell), the SDC of each mode with every value resolved, the netlist
+# without fill, decap and tap cells, the SPEF (the kit's extraction rules have one corner, so one file serves all
+# three), and the model's comparison with the netlist and SPEF at SS (scripts/compare_model.tcl)
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = slow typical fast
+define handoff_rules
+$(1)_HANDOFF = $$(addprefix build/$(1)/handoff/,$(1).gds $(1).lef $(1).v $(1).spef model_compare.rpt \
+  $$(foreach mode,$(HANDOFF_MODES),$(1)_$$(mode).sdc $$(foreach corner,$(HANDOFF_CORNERS),$(1)_$$(mode)_$$(corner).lib)))
+build/$(1)/handoff.hash: FORCE
+	$$(call hash,build/$(1)/final.odb build/$(1)/final.spef build/$(1)/final.gds flow/scripts/views.tcl \
+	  flow/scripts/handoff_sdc.tcl flow/scripts/handoff_netlist.tcl scripts/compare_model.tcl \
+	  constraints/$(1).func.sdc constraints/$(1).shift.sdc,$$(call stage_env,$(1)))
+$$($(1)_HANDOFF) &: build/$(1)/final.odb build/$(1)/final.gds build/$(1)/handoff.hash
+	rm -rf build/$(1)/handoff
+	mkdir -p build/$(1)/handoff
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  $$(call stage_env,$(1)) SDC_FILE=constraints/$(1).$$$$mode.sdc VIEW_MODE=$$$$mode VIEW_CORNER=$$$$corner \
+	    VIEW_DIR=build/$(1)/handoff VIEW_STAGE=final $(OPENROAD) flow/scripts/views.tcl \
+	    > build/$(1)/handoff/views_$$$${mode}_$$$$corner.log 2>&1 \
+	    || { tail -20 build/$(1)/handoff/views_$$$${mode}_$$$$corner.log; exit 1; }; \
+	done; done
+	for mode in $(HANDOFF_MODES); do \
+	  $$(call stage_env,$(1)) HANDOFF_MODE=$$$$mode HANDOFF_DIR=build/$(1)/handoff $(OPENROAD) flow/scripts/handoff_sdc.tcl \
+	    > build/$(1)/handoff/sdc_$$$$mode.log 2>&1 || { tail -20 build/$(1)/handoff/sdc_$$$$mode.log; exit 1; }; \
 	done
-	for mode in func shift; do \
-	  $(call stage_env,pipit_agc) HANDOFF_MODE=$$mode $(OPENROAD) flow/scripts/handoff_sdc.tcl \
-	    > build/pipit_agc/handoff_$$mode.log 2>&1 || { tail -20 build/pipit_agc/handoff_$$mode.log; exit 1; }; \
+	$$(call stage_env,$(1)) HANDOFF_DIR=build/$(1)/handoff $(OPENROAD) flow/scripts/handoff_netlist.tcl \
+	  > build/$(1)/handoff/netlist.log 2>&1 || { tail -20 build/$(1)/handoff/netlist.log; exit 1; }
+	cp build/$(1)/final.gds build/$(1)/handoff/$(1).gds
+	cp build/$(1)/final.spef build/$(1)/handoff/$(1).spef
+	for side in netlist model; do \
+	  FLOW_HOME=$(FLOW_HOME) COMPARE_LEVEL=$(1) COMPARE_DIR=build/$(1)/handoff COMPARE_SIDE=$$$$side \
+	    COMPARE_NETLIST=build/$(1)/handoff/$(1).v COMPARE_SPEF=build/$(1)/final.spef \
+	    COMPARE_SDC=build/$(1)/handoff/$(1)_func.sdc COMPARE_MODEL=build/$(1)/handoff/$(1)_func_slow.lib \
+	    COMPARE_MACRO_LIBS="$$($(1)_MACRO_LIBS_SLOW)" \
+	    timeout 1800 sta -no_init -no_splash -exit -threads 3 scripts/compare_model.tcl \
+	    > build/$(1)/handoff/compare_$$$$side.log 2>&1 || { tail -20 build/$(1)/handoff/compare_$$$$side.log; exit 1; }; \
 	done
-	$(call stage_env,pipit_agc) $(OPENROAD) flow/scripts/handoff_netlist.tcl > build/pipit_agc/handoff_netlist.log 2>&1 \
-	  || { tail -20 build/pipit_agc/handoff_netlist.log; exit 1; }
-handoff: final-pipit_agc $(PIPIT_AGC_VIEWS)
+	grep "^compare-model" build/$(1)/handoff/compare_model.log
+handoff-$(1): final-$(1) $$($(1)_HANDOFF)
+.PHONY: handoff-$(1)
+endef
+$(foreach level,pipit_fft pipit_agc,$(eval $(call handoff_rules,$(level))))
+handoff: handoff-pipit_fft handoff-pipit_agc
 .PHONY: handoff
 
 # checks

@@ -272,3 +272,50 @@ Not checked
 Clock tree, hold repair, routing and extraction were not run in these
 placement runs. Runs agc-1 to agc-4 placed only the west station of the
 output bus at its site.
+
+Hold buffers on the sample inputs (agc-r8)
+------------------------------------------
+
+Utilization is 57.6% on agc-r8 and fft-r7 against 56% within 1 point; one
+point is 517 um2 of the top's core. The top's final database holds 3,295
+cells named ``hold*`` (240 um2). Counted by the first cell that each one's
+output reaches through other hold and scan buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - First load
+     - Hold buffers
+   * - input buffer of a ``din_data`` port
+     - 1,303
+   * - ``u_detect`` register input (``in_data``)
+     - 812
+   * - scan input of a register
+     - 663
+   * - ``u_dout_west`` register input
+     - 328
+   * - other
+     - 189
+
+So 2,115 sit on the 256 sample inputs, about eight a bit. The clock-tree
+stage was run again to the hold repair in a session of its own (same
+inputs, 4 threads) and read at each step. Before the repair,
+``din_data[5]`` to ``u_detect/in_data[5]`` missed hold by 62.7 ps at FF and
+54.6 ps at SS. The input delay counts from the register nearest the mean
+clock arrival, ``u_classify/table_data[12]``, behind the classifier's clock
+gate at 263.7 ps at FF; the ``in_data`` registers hang on a leaf of the
+ungated register tree at 336.1 ps, after two long wires of that tree
+(63.3 ps from ``clkbuf_1_0_0_clk_regs``, 46.9 ps to the leaf). The repair
+works to 14 ps at both corners, and a ``BUFx2`` gives about 14 ps at FF and
+30 ps at SS, so FF sets the count: after it the path had +18.9 ps at FF and
++122.9 ps at SS. On the routed database the same path has +53.5 ps at FF
+and +201.1 ps at SS, since the spread hold buffers gained wire delay.
+
+The cause is the skew of about 72 ps at FF between the gated branches,
+where the mean sits, and the far leaves of the ungated tree, where the
+sample inputs are captured. Balancing those leaves to the gated branches,
+or hanging the ``in_data`` registers on an earlier tap, would take most of
+the 2,115 buffers (about 150 um2, 0.3 points) away; the rest of the gap to
+57% needs another 0.3 points. An earlier tap moves the hold problem to the
+paths from ``in_data`` onwards unless their registers move with it. Neither
+has been run.

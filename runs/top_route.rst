@@ -1020,3 +1020,101 @@ signals, and a net with the rule takes two of its tracks. The causes left
 to weigh are the width of the rule's nets, the layers between the edge and
 the far repeater, and a far repeater that stands nearer the partition's
 edge; none was tried.
+
+Flat timing: parasitics across the partition's pins
+---------------------------------------------------
+
+On agc-r8 around fft-r7 flat timing (``scripts/flat_timing.tcl``, both
+netlists linked flat) found hold -15.0 ps at FF inside the partition, at
+stage 6's two-port line (``slot[0]`` to ``g_pair.read_issued``), where the
+partition alone has +5.8 ps at sign-off. Read with its clock paths
+expanded, the path's launch and capture clocks split at the partition's
+pin: the launch branch enters at ``clkbuf_0_clk``, the capture branch at
+``delaybuf_78_clk``. The partition alone gave the launch branch 32.8 ps to
+that buffer's input, at 90.9 ps of slew, and the capture branch 14.2 ps;
+the flat run gave both 0 ps, since OpenSTA keeps one parasitic network for
+each flat net and the clock net across the pin kept only the top's piece,
+the SPEF read last. The check counted those 97 nets and let them pass.
+
+``scripts/stitch_spef.py`` now joins both pieces of each net across the
+partition's pins into the top's SPEF, at the node of the partition's pin,
+and leaves them out of the partition's copy; the check fails on any net
+that misses a load. With the joined parasitics the launch branch reaches
+``clkbuf_0_clk`` 24.6 ps after the pin at 82.5 ps of slew, and the path
+has +6.6 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session (agc-r8, fft-r7)
+     - Before
+     - Joined
+   * - ``func`` SS, setup
+     - +12.1 ps
+     - +12.1 ps
+   * - ``func`` FF, hold
+     - -15.0 ps (partition, stage 6)
+     - -1.3 ps (``scan_in[4]`` to ``u_comp/g_slice[2].slice[10]``)
+   * - ``shift`` SS, setup
+     - +668.5 ps
+     - +668.5 ps
+   * - ``shift`` FF, hold
+     - not read
+     - +4.0 ps
+   * - nets across the pins with one level's parasitics
+     - 97, passed
+     - 0
+
+The miss left is at a port. The port budgets count from the mean clock
+arrival at the registers (sign-off's SDC helper), and flat timing takes that
+mean over both levels' registers: at FF 274.6 ps over the top's 5,141 and
+265.7 ps over the partition's 4,304, so the flat mean (270.4 ps) comes 4.2
+ps before the one that the top's sign-off reads with the partition as a
+model. The scan input's hold, +3.4 ps at the top's sign-off (its worst
+endpoint there), is -1.3 ps flat; the mean accounts for 4.2 of the 4.7 ps.
+The top's tree is balanced to the partition's at SS, where the two means
+agree within 0.1 ps; at FF the partition's registers come 9 ps earlier.
+``make check-flat-timing-bad`` drops the top's ``dout_valid`` net (the check
+names it) and the partition's clock net (the join refuses it).
+
+Trial agc-r8e: slow crossings routed again in the ECO stage
+-----------------------------------------------------------
+
+A fourth attempt at the 29 slew misses took the nets in the ECO stage, on
+agc-r8's routed database and SPEF, at 8 threads. A step of the top's ECO
+stage (trial code, not kept) selected every planned net across the
+partition whose loads saw more than 250 ps at SS on the extracted
+parasitics, took its wires off, closed its M6 tracks over the partition
+(0.1 um beyond them) for the global route of the changed nets, and gave the
+nets a rule of twice the spacing on M6 and M7 for the detailed route:
+
+- 66 nets over 250 ps (worst 380.0 ps); their M6 tracks over the partition
+  lay in 32 bands between y 10.2 and 115.2 um, since the output bus fans
+  out over the partition's height rather than keeping to its station's
+  34 um;
+- the detailed route among 47,257 held nets, with 1,127 nets around the
+  changes left free, ended its first pass after 20.5 minutes (peak 15.4 GB)
+  with 1,977 violations: 797 shorts (251 on M5, 178 on M3, 160 on M6),
+  459 line-end keep-outs, 390 metal spacings;
+- the second pass had covered a tenth of the die eight minutes later, so
+  the trial was stopped: at that rate the stage's ten passes take three
+  hours, and the rounds that check held wires come after them.
+
+A route among held wires cannot move the neighbours that a spaced net needs
+moved. The spacing has to come with the routes themselves: from the
+global route (see below) or from where the crossings start.
+
+The global router's M6 capacity wraps
+-------------------------------------
+
+Read with ``-verbose`` on agc-r8's clock-tree database, the top's global
+route set-up (``global_route_layers`` and ``partition_strips``) reports 334
+capacity underflows (GRT-0113, "Underflow in reduce: cap, reducedCap: 0,
+65531"): routing-cell edges with no M6 track left are reduced further and
+wrap to 65,531 tracks. M6's derated resources come out as 4,555,835 against
+973,840 original (-367.8%). With M6 at the common 0.1 adjustment and only
+the region adjustments outside the partition kept, the 334 underflows stay
+(3,749,166 derated). So the global router has seen free M6 capacity at 334
+edges in every top route since the strips were introduced, and trial
+agc-r9's spacing rule, which the router prices in capacity, ran into the
+same edges. Where the edges lie has not been found.

@@ -13,7 +13,7 @@ check_env = FLOW_HOME=$(FLOW_HOME) CHECK_FFT_ODB=$(CHECK_FFT_ODB) CHECK_AGC_ODB=
   CHECK_FFT_NETLIST=$(CHECK_FFT_NETLIST) CHECK_AGC_NETLIST=$(CHECK_AGC_NETLIST) CHECK_FFT_SPEF=$(CHECK_FFT_SPEF)
 
 .PHONY: check-four-state check-four-state-bad check-slvt check-slvt-bad check-utilization check-utilization-bad \
-        check-flat-timing check-flat-timing-bad check-bench-bad
+        check-flat-timing check-flat-timing-bad check-bench-bad check-compare-model-bad
 
 # four-state reset simulation, on the RTL or with FOUR_STATE_VIEW=gate on both levels' netlists
 four_state_netlists = $(if $(filter gate,$(FOUR_STATE_VIEW)),--netlists $(CHECK_AGC_NETLIST) $(CHECK_FFT_NETLIST))
@@ -104,3 +104,15 @@ check-bench-bad:
 	cat build/checks/bench_bad/bench.log
 	grep -q "^BENCH FAIL" build/checks/bench_bad/bench.log
 	grep -q "^error: exponent table 2 beat 2 is 0x[0-9a-f]*, expected 0x[0-9a-f]*" build/checks/bench_bad/bench.log
+
+# the model comparison on the partition's hand-off SDC without its port delays; it must refuse to compare
+check-compare-model-bad: build/pipit_fft/handoff/pipit_fft_func.sdc
+	mkdir -p build/checks/compare_model_bad
+	grep -v "set_input_delay\|set_output_delay" build/pipit_fft/handoff/pipit_fft_func.sdc \
+	  > build/checks/compare_model_bad/pipit_fft_func.sdc
+	! FLOW_HOME=$(FLOW_HOME) COMPARE_LEVEL=pipit_fft COMPARE_DIR=build/checks/compare_model_bad COMPARE_SIDE=netlist \
+	  COMPARE_NETLIST=build/pipit_fft/handoff/pipit_fft.v COMPARE_SPEF=build/pipit_fft/final.spef \
+	  COMPARE_SDC=build/checks/compare_model_bad/pipit_fft_func.sdc COMPARE_MACRO_LIBS="$(pipit_fft_MACRO_LIBS_SLOW)" \
+	  timeout 1800 sta -no_init -no_splash -exit -threads 3 scripts/compare_model.tcl \
+	  > build/checks/compare_model_bad/netlist.log 2>&1
+	grep "^FAIL compare-model pipit_fft: no port delays" build/checks/compare_model_bad/netlist.log

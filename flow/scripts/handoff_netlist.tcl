@@ -11,5 +11,5 @@ foreach library [[ord::get_db] getLibs] {
     }
   }
 }
-file mkdir $build/views
-write_verilog -remove_cells $physical $build/views/${level}.v
+file mkdir $::env(HANDOFF_DIR)
+write_verilog -remove_cells $physical $::env(HANDOFF_DIR)/${level}.v

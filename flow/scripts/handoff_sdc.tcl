@@ -6,5 +6,5 @@ read_db $build/final.odb
 read_spef $build/final.spef
 set ::clock_tree_built 1
 read_sdc constraints/${level}.$::env(HANDOFF_MODE).sdc
-file mkdir $build/views
-write_sdc -no_timestamp -digits 4 $build/views/${level}_$::env(HANDOFF_MODE).sdc
+file mkdir $::env(HANDOFF_DIR)
+write_sdc -no_timestamp -digits 4 $::env(HANDOFF_DIR)/${level}_$::env(HANDOFF_MODE).sdc

@@ -14,8 +14,14 @@ if {$::env(VIEW_STAGE) eq "final"} {
   estimate_parasitics -placement
 }
 
+# The partition's views for the top go to views/ as LEVEL_CORNER.lib. Hand-off views name their mode
+# (VIEW_MODE, with the mode's SDC as SDC_FILE) and their folder (VIEW_DIR); the abstract comes with the
+# functional mode's slow view.
 set corner $::env(VIEW_CORNER)
-write_timing_model -library_name ${level}_$corner -cell_name $level $build/views/${level}_$corner.lib
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
+set dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build/views"}]
+set name [expr {[info exists ::env(VIEW_MODE)] ? "${level}_$::env(VIEW_MODE)_$corner" : "${level}_$corner"}]
+file mkdir $dir
+write_timing_model -library_name $name -cell_name $level $dir/$name.lib
+if {$corner eq "slow" && (![info exists ::env(VIEW_MODE)] || $::env(VIEW_MODE) eq "func")} {
+  write_abstract_lef -bloat_occupied_layers $dir/$level.lef
 }
