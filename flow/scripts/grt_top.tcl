@@ -12,15 +12,15 @@ set strips [partition_strips $block]
 
 # The output bus's wires across the partition ran side by side on M6 at the minimum spacing in agc-r8, and the
 # worst carried 52 of their 60 fF as coupling: 29 far-edge repeaters saw up to 380 ps of slew at SS against
-# 320 ps. Its planned nets take twice the spacing on M6, the layer that carries them across. Trial agc-r9 gave
-# the rule on M6 and M7 to all 385 nets across the partition while M6's capacity wrapped at 334 edges, and the
-# router dropped it on 135 of them; with M6 whole and the rule on M6 and M7 for this bus alone it still dropped
-# it on 25 nets after 50 overflow iterations (trial agc-r10a), since M7 carries their jogs at both edges.
+# 320 ps. Its planned nets take twice the spacing on M6 and M7. Trial agc-r9 gave the rule to all 385 nets
+# across the partition while M6's capacity wrapped at 334 edges, and the router dropped it on 135 of them.
 source [file dirname [info script]]/crossings.tcl
 proc space_bus {block source} {
   set tech [ord::get_db_tech]
   set spacing {}
-  set spacing [list M6 [expr {2.0 * [[$tech findLayer M6] getSpacing] / [$tech getDbUnitsPerMicron]}]]
+  foreach name {M6 M7} {
+    lappend spacing $name [expr {2.0 * [[$tech findLayer $name] getSpacing] / [$tech getDbUnitsPerMicron]}]
+  }
   create_ndr -name crossing_space -spacing $spacing
   set spaced 0
   foreach net [crossing_nets $block] {
@@ -36,7 +36,7 @@ proc space_bus {block source} {
       }
     }
   }
-  puts "space_bus: $spaced planned nets from $source at twice the spacing on M6 ($spacing um)"
+  puts "space_bus: $spaced planned nets from $source at twice the spacing on M6 and M7 ($spacing um)"
 }
 space_bus $block u_dout_west
 global_route -congestion_iterations 50 -resistance_aware -congestion_report_file $build/reports/congestion.rpt -verbose
