@@ -9,36 +9,6 @@ source [file dirname [info script]]/routing.tcl
 global_route_layers
 set block [ord::get_db_block]
 set strips [partition_strips $block]
-
-# The output bus's wires across the partition ran side by side on M6 at the minimum spacing in agc-r8, and the
-# worst carried 52 of their 60 fF as coupling: 29 far-edge repeaters saw up to 380 ps of slew at SS against
-# 320 ps. Its planned nets take twice the spacing on M6 and M7. Trial agc-r9 gave the rule to all 385 nets
-# across the partition while M6's capacity wrapped at 334 edges, and the router dropped it on 135 of them.
-source [file dirname [info script]]/crossings.tcl
-proc space_bus {block source} {
-  set tech [ord::get_db_tech]
-  set spacing {}
-  foreach name {M6 M7} {
-    lappend spacing $name [expr {2.0 * [[$tech findLayer $name] getSpacing] / [$tech getDbUnitsPerMicron]}]
-  }
-  create_ndr -name crossing_space -spacing $spacing
-  set spaced 0
-  foreach net [crossing_nets $block] {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isOutputSignal] || ![planned_driver $inst] || [string match *_far [$inst getName]]} continue
-      set input [[$inst findITerm A] getNet]
-      foreach term [$input getITerms] {
-        if {[$term isOutputSignal] && [string first $source/ [[$term getInst] getName]] == 0} {
-          assign_ndr -ndr crossing_space -net [$net getName]
-          incr spaced
-        }
-      }
-    }
-  }
-  puts "space_bus: $spaced planned nets from $source at twice the spacing on M6 and M7 ($spacing um)"
-}
-space_bus $block u_dout_west
 global_route -congestion_iterations 50 -resistance_aware -congestion_report_file $build/reports/congestion.rpt -verbose
 foreach obstruction $strips { odb::dbObstruction_destroy $obstruction }
 
@@ -58,6 +28,7 @@ set_placement_padding -global -left 0 -right 0
 # A net across the partition can take no buffer over it, and one dropped there is only legalized to the edge,
 # so the repair leaves the nets across the partition alone (crossings.tcl).
 # A second pass takes the nets that the incremental route of the first sent around the SRAM pin columns.
+source [file dirname [info script]]/crossings.tcl
 keep_crossings_from_repair 0
 foreach pass {1 2} {
   estimate_parasitics -global_routing
