@@ -9,6 +9,33 @@ source [file dirname [info script]]/routing.tcl
 global_route_layers
 set block [ord::get_db_block]
 set strips [partition_strips $block]
+
+# A station's bus crosses in lanes a row apart (crossings.tcl), and its planned nets take twice the spacing on
+# M6, which carries them across, so that no two of them run side by side at the minimum spacing there.
+source [file dirname [info script]]/crossings.tcl
+proc space_lanes {block} {
+  set tech [ord::get_db_tech]
+  set spacing [list M6 [expr {2.0 * [[$tech findLayer M6] getSpacing] / [$tech getDbUnitsPerMicron]}]]
+  create_ndr -name crossing_space -spacing $spacing
+  set groups {}
+  foreach net [crossing_nets $block] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] || ![planned_driver $inst] || [string match *_far [$inst getName]]} continue
+      foreach term [[[$inst findITerm A] getNet] getITerms] {
+        if {![$term isOutputSignal]} continue
+        set group [lindex [split [string map {\\ {}} [[$term getInst] getName]] /] 0]
+        dict lappend groups $group [$net getName]
+      }
+    }
+  }
+  dict for {group nets} $groups {
+    if {[llength $nets] < $::spread_groups} continue
+    foreach name $nets { assign_ndr -ndr crossing_space -net $name }
+    puts "space_lanes: [llength $nets] planned nets from $group at twice the spacing on M6 ($spacing um)"
+  }
+}
+space_lanes $block
 global_route -congestion_iterations 50 -resistance_aware -congestion_report_file $build/reports/congestion.rpt -verbose
 foreach obstruction $strips { odb::dbObstruction_destroy $obstruction }
 
@@ -28,7 +55,6 @@ set_placement_padding -global -left 0 -right 0
 # A net across the partition can take no buffer over it, and one dropped there is only legalized to the edge,
 # so the repair leaves the nets across the partition alone (crossings.tcl).
 # A second pass takes the nets that the incremental route of the first sent around the SRAM pin columns.
-source [file dirname [info script]]/crossings.tcl
 keep_crossings_from_repair 0
 foreach pass {1 2} {
   estimate_parasitics -global_routing
