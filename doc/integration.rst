@@ -275,7 +275,7 @@ Model against netlist
 netlist with its SPEF at SS in ``func``, with the same clocks, loads and
 exceptions between ports and every port delay at 0, so that a port's slack
 differs between the two by the difference of the arc behind it. On run
-agc-r8 (views of ``make handoff`` from its final database), all 1,420 port
+agc-r8 (views of ``make handoff`` from its final database), all 1,416 port
 checks were timed on both sides:
 
 - outputs: the model's clock-to-output agrees with the netlist within

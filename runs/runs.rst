@@ -337,6 +337,28 @@ inputs in brackets.
      - not routed
      - not read
      - not read
+   * - agc-r8e
+     - ``pipit_agc``
+     - 12
+     - agc-r8's routed database, ECO route of 66 slow crossing nets with a spacing rule; stopped in detailed route
+     - +12.1 (ECO estimate)
+     - 0
+     - +1.2
+     - not read
+     - 1,977 after the first pass (20.5 minutes)
+     - not read
+     - not read
+   * - agc-r10a, agc-r10b
+     - ``pipit_agc``
+     - 12
+     - agc-r8's clock tree, M6 unreduced, spacing rule on the output bus (M6 and M7, M6 alone); stopped in global route
+     - not read
+     - not read
+     - not read
+     - 61 overflow iterations, the rule dropped on 25 nets
+     - not routed
+     - not read
+     - not read
 
 The top's utilization counts the partition by its cells and macros. The
 worst top path of agc-2 starts at ``scan_en``, which the flow times from the

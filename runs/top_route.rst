@@ -1118,3 +1118,17 @@ the region adjustments outside the partition kept, the 334 underflows stay
 edges in every top route since the strips were introduced, and trial
 agc-r9's spacing rule, which the router prices in capacity, ran into the
 same edges. Where the edges lie has not been found.
+
+Trials agc-r10a and agc-r10b: the spacing rule with M6 whole
+------------------------------------------------------------
+
+With M6 at no reduction (no underflow, M6 derated resources equal to the
+original 973,840) the output bus's 257 planned nets got a rule of twice the
+spacing from agc-r8's clock-tree database, at 8 threads: on M6 and M7
+(agc-r10a) and on M6 alone (agc-r10b). Both runs went through the router's
+50 overflow iterations, dropped the rule on 25 nets (GRT-0273) and started
+another 50, and both were stopped there. The rule does not fit where the
+bus is compact: 257 nets at two tracks each need 514 M6 tracks, and the
+west station, which the planned drivers stood beside, is 34.6 um high
+(541 tracks, shared with the band's own nets); the far repeaters stood
+level with their drivers. Both changes were reverted.

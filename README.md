@@ -62,8 +62,8 @@ the partition; the project's own checks miss utilization and flat timing.
 | Port-register skew | 47.1 ps | partition 35.7 ps (fft-r6); top 39.6 ps | met |
 | SLVT share of cells | 35% | 28.9% of both levels (fft-r7 32.9%, agc-r8 24.5%) | met (own check) |
 | Bus plan and its check | pass | stations and all buses pass on agc-r8's routes | met (own check) |
-| Flat timing across the hierarchy | pass | setup +12.1 ps at SS; hold -15.0 ps at FF in both modes inside the partition (agc-r8 around fft-r7) | open (own check) |
-| Hand-off views | built | `make handoff` on agc-r8: the top's LEF, Liberty at SS, TT and FF, the SDC of each mode and the netlist without physical cells, beside both levels' GDS, SPEF and DEF | open: Liberty per mode, SPEF per corner and the model's comparison not built |
+| Flat timing across the hierarchy | pass | with both levels' parasitics joined at the partition's pins: setup +12.1 ps at SS in func, +668.5 ps in shift; hold -1.3 ps at FF in func at `scan_in[4]`, +4.0 ps in shift (agc-r8 around fft-r7) | open (own check) |
+| Hand-off views | built | `make handoff` on agc-r8 and fft-r7, both levels: GDS, LEF, Liberty of each mode at SS, TT and FF, SDC of each mode, netlist, SPEF (one extraction corner serves all three) and the model against the netlist at SS (largest difference +388.8 ps at `rst_n` setup on the top, +28.2 ps on the partition) | open: not yet from one clean `make signoff` |
 | SIGNOFF PASS at every level | | partition PASS (fft-r7); top OPEN on slew (agc-r8) | open at the top |
 
 ![routed partition](doc/images/pipit_fft_routed.png)
@@ -114,18 +114,30 @@ Open:
 
 - Slew on 29 pins at SS (380 ps against 320 ps): the far-edge repeaters of
   the output bus, whose M6 wires run side by side at the minimum spacing
-  (3.2 to 3.7 kOhm, 52 of 60 fF coupling). A spacing rule of twice the
-  minimum on M6 and M7 for the crossing nets (trial agc-r9) kept the global
-  router in its overflow iterations for 47 minutes and was reverted.
-- Utilization 57.6% against 56% within 1 point. The top's 4,750 hold
-  buffers (350 um2 of agc-r8's 6,271 um2) are the largest share that
-  could go. In agc-r5's hold classes ("Top clock tree and routing" in `runs/`), 1,870 of 5,059 sat on
-  the `din_data` inputs into `u_detect`'s `in_data` registers and most of
-  the functional and SRAM ones between the gated and ungated trees, which
-  share only the port and its first buffer; clocking `in_data` earlier
-  moves about as many buffers into its fan-out as it saves.
-- Flat timing: hold -15.0 ps at FF inside the partition (stage 6's two-port
-  line, `read_issued`), where the partition alone has +5.7 ps.
+  (3.2 to 3.7 kOhm, 52 of 60 fF coupling). Tried and stopped: a spacing rule
+  for all 385 crossing nets (agc-r9); an ECO route of the 66 nets over
+  250 ps with the rule among held wires (agc-r8e: 1,977 violations after
+  its first 20-minute pass); the rule for the output bus alone with M6
+  unreduced (agc-r10a, agc-r10b: dropped on 25 nets after 50 overflow
+  iterations, since the bus's 257 nets at two tracks each do not fit the
+  station's 34.6 um height). Each reduction of M6 in the global route had
+  wrapped 334 blocked M6 edges to 65,531 tracks (GRT-0113) in every top
+  route up to agc-r8. Records: "Top clock tree and routing".
+- Utilization 57.6% against 56% within 1 point (one point is 517 um2).
+  Of the top's 3,295 hold buffers (240 um2), 2,115 sit on the 256 sample
+  inputs: their `u_detect` registers hang on far leaves of the ungated tree,
+  72 ps after the register at the mean arrival (behind a clock gate) at FF,
+  and the repair to 14 ps at FF leaves those paths +201 ps at SS on the
+  routed database ("Top placement", hold buffers on the sample inputs).
+- Flat timing: hold -1.3 ps at FF in func at `scan_in[4]`. Flat timing
+  counts the port budgets from the mean clock arrival over both levels'
+  registers, which at FF comes 4.2 ps before the top's own, since the
+  partition's registers arrive 9 ps before the top's there (the top's tree
+  is balanced to the partition's at SS). The -15.0 ps inside the partition
+  that the check reported before came from the nets across the partition's
+  pins, which kept only the top's piece of their parasitics: the partition's
+  clock net lost its inner 25 ps. The check now joins both pieces
+  (`scripts/stitch_spef.py`) and fails on any net that misses a load.
 - The ECO stage's route among held wires: with 3 hold buffers on agc-r8
   its check rounds found 14, 12, 3, 3 markers (M5 spacing and line ends
   between a rerouted net and a clock net) and did not converge, which is
@@ -139,7 +151,10 @@ failing path (two clock gates went to RVT on agc-r8), and its setup floor
 let the worst setup fall from +28.4 to +12.1 ps. In fft-r5 a clock gate's
 pin reads 117 ps and a clock buffer's input 245 ps at TT, which sign-off's
 clock-pin figure, taken at the registers, does not show. No case reaches
-exponent values of 32 or more before the clamp. The crossing-net list is
+exponent values of 32 or more before the clamp. The hand-off timing model
+reads up to 41 ps optimistic on the top's input setup and hold against its
+netlist, because the 5% derates act on the netlist's clock and data paths
+and not on the model's check arcs (`doc/integration.rst`). The crossing-net list is
 written twice, in `flow/scripts/crossings.tcl` and in the partition's
 shared ECO stage, since a change of that stage rebuilds the partition.
 
@@ -153,11 +168,12 @@ shared ECO stage, since a change of that stage rebuilds the partition.
 | `make final-pipit_fft`, `make final-pipit_agc` | a level through scan stitching, clock tree, global and detailed routing, the ECO stage, fill, extraction and GDS |
 | `make eco-pipit_fft`, `make eco-pipit_agc` | the ECO stage alone: setup, hold, slew and capacitance repaired on the routed database and the changed nets routed again, with its figures in `build/LEVEL/reports/eco.rpt` |
 | `make views` | the partition's LEF and Liberty views for the top from its routed database, one corner a session (`VIEW_STAGE=placed` takes the placed one) |
-| `make handoff` | the top's hand-off views from its routed database: LEF, Liberty at each corner, the SDC of each mode and the netlist without fill, decap and tap cells |
+| `make handoff` | both levels' hand-off views from their routed databases into `build/LEVEL/handoff`: GDS, LEF, Liberty of each mode at SS, TT and FF, the SDC of each mode, the netlist without fill, decap and tap cells, the SPEF and the model's comparison with the netlist (`model_compare.rpt`) |
 | `make signoff` | both levels to GDS and the top's hand-off views, `signoff run --record` at each level (redone when its inputs change; `make signoff-LEVEL` for one), and the project's own checks |
 | `signoff run signoff/pipit_agc.toml -D layout=FOLDER` | the top's sign-off on a layout kept in another folder |
 | `make check-scan-shift`, `check-four-state`, `check-slvt`, `check-utilization`, `check-flat-timing`, `check-bus-plan` | the project's own checks; each has a `-bad` target that must fail |
 | `make check-bench-bad` | the testbench's `r5_overrun` run against an `exp.hex` with one clamped exponent at 0, which must fail on that beat |
+| `make check-compare-model-bad` | the model comparison on a hand-off SDC without port delays, which it must refuse |
 | `python3 model/gen_cases.py` | regenerates the test cases under `tests/cases` from the reference model |
 
 `build/` may be a link to a folder outside the checkout. Every stage is
