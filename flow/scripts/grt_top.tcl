@@ -10,32 +10,10 @@ global_route_layers
 set block [ord::get_db_block]
 set strips [partition_strips $block]
 
-# A station's bus crosses in lanes a row apart (crossings.tcl), and its planned nets take twice the spacing on
-# M6, which carries them across, so that no two of them run side by side at the minimum spacing there.
+# A station's bus crosses in lanes a row apart (crossings.tcl), about four M6 tracks. A rule of twice the
+# spacing for those nets on M6 as well kept the router in its overflow iterations: it dropped the rule on 20
+# nets, and on the clock trees' root nets, after 50 of them (trial agc-r11a).
 source [file dirname [info script]]/crossings.tcl
-proc space_lanes {block} {
-  set tech [ord::get_db_tech]
-  set spacing [list M6 [expr {2.0 * [[$tech findLayer M6] getSpacing] / [$tech getDbUnitsPerMicron]}]]
-  create_ndr -name crossing_space -spacing $spacing
-  set groups {}
-  foreach net [crossing_nets $block] {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isOutputSignal] || ![planned_driver $inst] || [string match *_far [$inst getName]]} continue
-      foreach term [[[$inst findITerm A] getNet] getITerms] {
-        if {![$term isOutputSignal]} continue
-        set group [lindex [split [string map {\\ {}} [[$term getInst] getName]] /] 0]
-        dict lappend groups $group [$net getName]
-      }
-    }
-  }
-  dict for {group nets} $groups {
-    if {[llength $nets] < $::spread_groups} continue
-    foreach name $nets { assign_ndr -ndr crossing_space -net $name }
-    puts "space_lanes: [llength $nets] planned nets from $group at twice the spacing on M6 ($spacing um)"
-  }
-}
-space_lanes $block
 global_route -congestion_iterations 50 -resistance_aware -congestion_report_file $build/reports/congestion.rpt -verbose
 foreach obstruction $strips { odb::dbObstruction_destroy $obstruction }
 
