@@ -359,6 +359,28 @@ inputs in brackets.
      - not routed
      - not read
      - not read
+   * - agc-r11a
+     - ``pipit_agc``
+     - 12
+     - agc-r8 from placement, the output bus in lanes with a spacing rule on M6; stopped in global route
+     - not read
+     - not read
+     - not read
+     - 50 overflow iterations, the rule dropped on 20 nets
+     - not routed
+     - not read
+     - not read
+   * - agc-r11
+     - ``pipit_agc``
+     - 12
+     - agc-r8 from placement, the output bus in lanes, M6 unreduced; routed, ECO stage stopped with 13 violations
+     - -24.4 (routed)
+     - -0.02
+     - -14.0
+     - 0 (11 overflow iterations)
+     - 2 after 25 passes
+     - not read
+     - not read
 
 The top's utilization counts the partition by its cells and macros. The
 worst top path of agc-2 starts at ``scan_en``, which the flow times from the

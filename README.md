@@ -37,8 +37,9 @@ the partition; the project's own checks miss utilization and flat timing.
   of the hand-written clock gate model, since the ECO stage had moved two
   clock gates to RVT; before that it stopped on a cell without a model.
 - Continuous integration (`.ci/run` on a fresh clone with an empty HOME)
-  passed on commit `75636ef` in 1,269 s; the later commits change the
-  README and the pending list only.
+  passed on commit `5c7166d` in 1,236 s. The later commits revert the top's
+  trial routing scripts, which continuous integration does not run, and
+  change documents.
 - Not run on agc-r8: one `make signoff` from a clean checkout with an empty
   HOME. The stages were built step by step in a build folder that kept the
   partition of fft-r7, and agc-r8's placement, clock-tree and global-route
@@ -122,7 +123,14 @@ Open:
   iterations, since the bus's 257 nets at two tracks each do not fit the
   station's 34.6 um height). Each reduction of M6 in the global route had
   wrapped 334 blocked M6 edges to 65,531 tracks (GRT-0113) in every top
-  route up to agc-r8. Records: "Top clock tree and routing".
+  route up to agc-r8. Trial agc-r11 put the output bus's planned drivers
+  and repeaters in lanes one row apart at the partition's edges (69 um of
+  height) with M6 unreduced: on its routes no far repeater was over the
+  limit (worst 309.1 ps; one other pin at 328.6 ps), but detailed routing
+  left 2 violations at the pins, setup was -24.4 ps at SS on an
+  over-buffered sample input, and the ECO stage's route of `ring_clk` ended
+  with 13 violations, so the stage stopped. The lanes were reverted, and
+  the committed flow is agc-r8's. Records: "Top clock tree and routing".
 - Utilization 57.6% against 56% within 1 point (one point is 517 um2).
   Of the top's 3,295 hold buffers (240 um2), 2,115 sit on the 256 sample
   inputs: their `u_detect` registers hang on far leaves of the ungated tree,
