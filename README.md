@@ -129,8 +129,13 @@ Open:
   limit (worst 309.1 ps; one other pin at 328.6 ps), but detailed routing
   left 2 violations at the pins, setup was -24.4 ps at SS on an
   over-buffered sample input, and the ECO stage's route of `ring_clk` ended
-  with 13 violations, so the stage stopped. The lanes were reverted, and
-  the committed flow is agc-r8's. Records: "Top clock tree and routing".
+  with 13 violations, so the stage stopped. Trial agc-r11b took the same
+  routes through the ECO stage with clock nets kept out of its reroute:
+  setup +5.3 ps at SS, hold +4.8 ps at FF and one slew miss (an events
+  station input, 328.6 ps) on its extracted parasitics, 2 routing
+  violations left, and its check rounds were still running at the end of
+  the session. The trials' scripts are in the history only; the committed
+  flow is agc-r8's. Records: "Top clock tree and routing".
 - Utilization 57.6% against 56% within 1 point (one point is 517 um2).
   Of the top's 3,295 hold buffers (240 um2), 2,115 sit on the 256 sample
   inputs: their `u_detect` registers hang on far leaves of the ungated tree,
