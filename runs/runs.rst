@@ -381,6 +381,17 @@ inputs in brackets.
      - 2 after 25 passes
      - not read
      - not read
+   * - agc-r11b
+     - ``pipit_agc``
+     - 12
+     - agc-r11's routes through the ECO stage with clock nets kept out of its reroute; stopped in its first check round
+     - +5.3 (ECO, extracted)
+     - 0
+     - +4.8
+     - not read
+     - 2 after the ECO route, 18 after the check round's route
+     - not read
+     - not read
 
 The top's utilization counts the partition by its cells and macros. The
 worst top path of agc-2 starts at ``scan_en``, which the flow times from the
