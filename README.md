@@ -44,7 +44,11 @@ the partition; the project's own checks miss utilization and flat timing.
   HOME. The stages were built step by step in a build folder that kept the
   partition of fft-r7, and agc-r8's placement, clock-tree and global-route
   stages ran in a second checkout with the same scripts and were taken in
-  with their hashes.
+  with their hashes. After a change of a shared script that does not change
+  the partition's outputs (the view writer's folder and name options), the
+  partition's stage hashes in the build folder were written again and set
+  back to their old dates, so that fft-r7's databases and views stand; a
+  clean `make signoff` builds them again.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -182,7 +186,7 @@ shared ECO stage, since a change of that stage rebuilds the partition.
 | `make eco-pipit_fft`, `make eco-pipit_agc` | the ECO stage alone: setup, hold, slew and capacitance repaired on the routed database and the changed nets routed again, with its figures in `build/LEVEL/reports/eco.rpt` |
 | `make views` | the partition's LEF and Liberty views for the top from its routed database, one corner a session (`VIEW_STAGE=placed` takes the placed one) |
 | `make handoff` | both levels' hand-off views from their routed databases into `build/LEVEL/handoff`: GDS, LEF, Liberty of each mode at SS, TT and FF, the SDC of each mode, the netlist without fill, decap and tap cells, the SPEF and the model's comparison with the netlist (`model_compare.rpt`) |
-| `make signoff` | both levels to GDS and the top's hand-off views, `signoff run --record` at each level (redone when its inputs change; `make signoff-LEVEL` for one), and the project's own checks |
+| `make signoff` | both levels to GDS and both levels' hand-off views, `signoff run --record` at each level (redone when its inputs change; `make signoff-LEVEL` for one), and the project's own checks |
 | `signoff run signoff/pipit_agc.toml -D layout=FOLDER` | the top's sign-off on a layout kept in another folder |
 | `make check-scan-shift`, `check-four-state`, `check-slvt`, `check-utilization`, `check-flat-timing`, `check-bus-plan` | the project's own checks; each has a `-bad` target that must fail |
 | `make check-bench-bad` | the testbench's `r5_overrun` run against an `exp.hex` with one clamped exponent at 0, which must fail on that beat |
