@@ -138,8 +138,9 @@ Open:
   setup +5.3 ps at SS, hold +4.8 ps at FF and one slew miss (an events
   station input, 328.6 ps) on its extracted parasitics, 2 routing
   violations left, and the route of its first check round ended with 18
-  violations, so the stage stopped with no database. The trials' scripts are in the history only; the committed
-  flow is agc-r8's. Records: "Top clock tree and routing".
+  violations, so the stage stopped with no database. The trials' scripts
+  are in the history only; the committed flow is agc-r8's. Records: "Top
+  clock tree and routing".
 - Utilization 57.6% against 56% within 1 point (one point is 517 um2).
   Of the top's 3,295 hold buffers (240 um2), 2,115 sit on the 256 sample
   inputs: their `u_detect` registers hang on far leaves of the ungated tree,
