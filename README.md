@@ -37,9 +37,8 @@ the partition; the project's own checks miss utilization and flat timing.
   of the hand-written clock gate model, since the ECO stage had moved two
   clock gates to RVT; before that it stopped on a cell without a model.
 - Continuous integration (`.ci/run` on a fresh clone with an empty HOME)
-  passed on commit `5c7166d` in 1,236 s. The later commits revert the top's
-  trial routing scripts, which continuous integration does not run, and
-  change documents.
+  passed on commit `8cbebe7` in 1,218 s, whose flow scripts are the current
+  ones; the later commits change documents only.
 - Not run on agc-r8: one `make signoff` from a clean checkout with an empty
   HOME. The stages were built step by step in a build folder that kept the
   partition of fft-r7, and agc-r8's placement, clock-tree and global-route
