@@ -106,7 +106,7 @@ registers arrive 9 ps before the top's. The latest partition registers
 (557.7 ps at SS) hang on a leaf buffer that is fed over a long wire inside
 the partition (see Known limits). SRAM clock pins are left out of these
 figures. The figures were read by a one-off session with the sign-off
-helper's register latencies, not by a check of the flow.
+SDC procedures' register latencies, not by a check of the flow.
 
 Port budgets
 ------------
