@@ -6,6 +6,9 @@
 # finish.
 source [file dirname [info script]]/eco_vt.tcl
 set ::vt_hold_done 0
+# the partition's registers against the top's at FF (agc-1.0 around fft-1.0: 9 ps), the most that the flat mean
+# of both levels can come before the top's own
+set ::port_hold_offset 9
 rename ::global_route ::global_route_common
 # Buffers go only where the flavours leave hold below zero, not below the margin: every new cell takes a
 # route among held wires, and on agc-r8 the check rounds after the route of 3 buffers' nets kept finding the
@@ -21,6 +24,15 @@ proc ::global_route {args} {
     set ::vt_hold_done 1
     lassign [swap_for_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)] swapped tried
     record "cells to a slower flavour for hold" "$swapped of $tried tried"
+    # The top's port budgets count from the mean clock arrival of its own registers, and flat timing counts
+    # from the mean over both levels' registers. On agc-1.0 the partition's registers came 9 ps before the
+    # top's at FF, so the flat mean came 4.2 ps earlier, and the scan input with +3.4 ps of hold at the top's
+    # sign-off had -1.3 ps flat. Paths from the input ports keep a margin of that offset more, by flavour
+    # only; an earlier mean only eases the output ports' hold.
+    set port_margin [expr {$::env(ECO_HOLD_MARGIN) + $::port_hold_offset}]
+    lassign [swap_for_hold $port_margin $::env(ECO_SETUP_MARGIN) 4 [list -from [all_inputs -no_clocks]]] swapped tried
+    record "cells to a slower flavour for hold from the input ports ([format %.0f $port_margin] ps)" \
+      "$swapped of $tried tried"
     record "worst hold at FF, flavours (ps)" [format %.1f [worst_slack -min -corner fast]]
     record "worst setup at SS, flavours (ps)" [format %.1f [worst_slack -max -corner slow]]
   }

@@ -58,7 +58,7 @@ proc vt_path_cells {path_end} {
 
 # Path objects do not outlive a change of the netlist, so each round takes the failing endpoints and the
 # cells of their paths first, by name, and times each endpoint afresh.
-proc swap_for_hold {hold_margin setup_margin {rounds 4}} {
+proc swap_for_hold {hold_margin setup_margin {rounds 4} {through {}}} {
   set block [ord::get_db_block]
   set setup_floor [expr {min($setup_margin, [vt_setup_slack])}]
   set swapped {}
@@ -66,7 +66,7 @@ proc swap_for_hold {hold_margin setup_margin {rounds 4}} {
   for {set round 1} {$round <= $rounds} {incr round} {
     set failing {}
     foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
-                        -slack_max $hold_margin] {
+                        -slack_max $hold_margin {*}$through] {
       lappend failing [vt_endpoint [$path_end pin]] [lmap inst [vt_path_cells $path_end] {$inst getName}]
     }
     set gained 0
