@@ -130,7 +130,10 @@ detailed_placement -max_displacement {2000 400}
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.1
-global_route -congestion_iterations 50 -resistance_aware
+# The preview serves only the parasitics, and the global-route stage routes again: it may end with overflow. With
+# the twiddle trees flattened (fft-r8), its route ended with 3 vertical overflows in the pin channel between
+# stage 1's third and fourth banks after 50 iterations, and the stage stopped there (GRT-0116).
+global_route -congestion_iterations 50 -resistance_aware -allow_congestion -congestion_report_file $build/reports/cts_congestion.rpt
 estimate_parasitics -global_routing -spef_file $build/preview.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

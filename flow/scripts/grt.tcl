@@ -8,7 +8,9 @@ set_propagated_clock [all_clocks]
 # global route
 source [file dirname [info script]]/routing.tcl
 global_route_layers
-global_route -congestion_iterations 50 -resistance_aware -congestion_report_file $build/reports/congestion.rpt -verbose
+# The pin channels between the delay-line banks are the partition's most congested spot; 100 iterations give the
+# router room to clear them (see the clock-tree stage's preview).
+global_route -congestion_iterations 100 -resistance_aware -congestion_report_file $build/reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
