@@ -26,6 +26,7 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_HOME)/flow/scripts/synth_names.tcl
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS = -noabc
+export SYNTH_OPT_HIER = 1
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 941
 

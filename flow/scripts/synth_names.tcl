@@ -4,8 +4,3 @@
 yosys proc
 yosys memory -nowiden
 
-# The twiddle multipliers' compressor trees take the Booth rows, whose shifted and padded bits are constants
-# (609 of each tree's inputs). Kept as modules of their own, the trees were mapped without them, and the
-# floorplan tied each constant pin on its own: 4,872 tie cells on full-adder gates in fft-1.0. The trees are
-# flattened into their multipliers, so that synthesis folds the constants.
-yosys flatten t:pipit_fft_compressor*
