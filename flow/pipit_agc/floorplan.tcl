@@ -103,4 +103,32 @@ set_io_pin_constraint -region top:39-$west_band -pin_names [lmap chain $partitio
 set_io_pin_constraint -region top:$east_band-[expr {$east_band + 6}] \
   -pin_names [lmap chain $partition_chains {string cat scan_out\[ $chain \]}]
 set_io_pin_constraint -region top:* -pin_names {scan_en test_mode}
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks
+
+# The M8 rows of the grid (pdn.tcl) run to both side edges, and their via stacks on the outermost M5 straps
+# put M6 and M7 pads 2 um inside the die. A pin level with a row is left past those pads: exp_data[4] met a
+# VSS pad on M6 at x 322.4 um in trial agc-r11. So side pins keep 0.5 um clear of every row pair.
+set rows_bottom $fft_y
+set rows_top [expr {$fft_y + $fft_height}]
+set rows_middle [expr {($rows_bottom + $rows_top) / 2}]
+set narrow 0.6
+set wide 1.6
+set gap 1.0
+set row_pitch [format %.3f [expr {($rows_middle + $gap / 2 - $rows_bottom) / 4}]]
+set row_pairs [list [list $rows_bottom [expr {$rows_bottom + 2 * $narrow + $gap}]] \
+  [list [expr {$rows_top - 2 * $narrow - $gap}] $rows_top] \
+  [list [expr {$rows_middle - $gap / 2 - $narrow}] [expr {$rows_middle + $gap / 2 + $narrow}]]]
+foreach step {1 2 3 5 6 7} {
+  set row [expr {$rows_bottom + $step * $row_pitch}]
+  lappend row_pairs [list [expr {$row - $gap - $wide}] [expr {$row + $wide}]]
+}
+set exclusions {}
+foreach pair $row_pairs {
+  lassign $pair low high
+  set span [format %.2f-%.2f [expr {$low - 0.5}] [expr {$high + 0.5}]]
+  lappend exclusions -exclude left:$span -exclude right:$span
+}
+
+# A clock port's net takes twice the spacing (the tree's root rule), which a pin on the next track does not
+# leave: ring_clk and ring_rst_n stood one M4 track apart and kept a spacing violation in trial agc-r11, as clk
+# and rst_n did at the south edge in run agc-r6. So pins stand at least two tracks apart, as at the partition.
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$exclusions

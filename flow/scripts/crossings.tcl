@@ -47,11 +47,113 @@ proc crossing_nets {block} {
 # stations are, and otherwise at the edge, level with the far loads. One BUFx16f across the partition and on
 # to loads up to 80 um beyond it reached 467 ps of slew at SS on a global route (34 of 333 loads over 320 ps,
 # median 245 ps), so a repeater stands at the far edge too, unless every far load is within 20 um of it; the
-# net from that repeater to the far loads is an ordinary one of its band. A net that crosses only after the
-# placement stage, such as a scan link that the stitch made, is planned at the repair that first sees it.
+# net from that repeater to the far loads is an ordinary one of its band. A net without that repeater ends at
+# its far loads, so its planned driver stands at the edge level with them even where its own driver is near.
+# Beside its driver, symbol_count[1]'s planned driver stood 25 um above its station flop, and the net crossed
+# on a slant (u_events_east/q[1], 328.6 ps of slew on trial agc-r11's routes). A net that crosses only after
+# the placement stage, such as a scan link that the stitch made, is planned at the repair that first sees it.
 # Nets driven by a port keep the ordinary repair, which buffers them at the port.
 proc planned_driver {inst} {
   return [regexp {(^|/)cross_[0-9]+(_far)?$} [$inst getName]]
+}
+
+# Lanes for a station's bus
+# The planned drivers of a station stood beside its cells, so its bus crossed in the station's height: the
+# output bus's 257 nets in 34.6 um, side by side on M6 at the minimum spacing, where the worst carried 52 of
+# their 60 fF as coupling (29 far-edge repeaters up to 380 ps of slew at SS, run agc-r8). Twice the spacing
+# for them needs 514 M6 tracks, against 541 over the station and fewer over its far repeaters, and the global
+# router dropped the rule on 25 nets after 50 overflow iterations (trial agc-r10). So a group of at least
+# spread_groups nets from one unit on one side crosses in lanes one row apart, in the order of its drivers,
+# centred on them: each planned driver stands at the edge at its lane, and its far repeater at the far edge.
+#
+# No lane runs within three rows (a routing cell) of the pads that the grid's via stacks put on M6 over the
+# partition, at the M8 rows, since the routing cells there have no M6 track left. This alone did not clear the
+# global route: legalization still moved about 20 planned drivers and far repeaters onto those rows, and their
+# nets began with 1,140 overflows on M6 (1,155 with lanes on the rows, trial agc-r12).
+set ::spread_groups 64
+proc spread_lanes {plans pitch margin dbu} {
+  set groups {}
+  set index 0
+  foreach plan $plans {
+    if {[dict get $plan group] ne ""} { dict lappend groups [dict get $plan group] $index }
+    incr index
+  }
+  set clear [expr {3 * $pitch}]
+  dict for {group members} $groups {
+    set count [llength $members]
+    if {$count < $::spread_groups} continue
+    set ranked [lsort -integer -index 1 [lmap member $members {list $member [dict get [lindex $plans $member] dy]}]]
+    set sum 0
+    foreach entry $ranked { incr sum [lindex $entry 1] }
+    set first [lindex $plans [lindex $ranked 0 0]]
+    set low [expr {[dict get $first low] + $margin}]
+    set high [expr {[dict get $first high] - $margin}]
+    set blocked [dict get $first blocked]
+    set free {}
+    for {set y $low} {$y <= $high} {incr y $pitch} {
+      set taken 0
+      foreach span $blocked {
+        lassign $span bottom top
+        if {$y > $bottom - $clear && $y < $top + $clear} { set taken 1 }
+      }
+      if {!$taken} { lappend free $y }
+    }
+    if {[llength $free] < $count} { error "spread_lanes: $count nets of $group, [llength $free] free lanes" }
+    set middle [expr {$sum / $count}]
+    set start 0
+    while {$start + $count < [llength $free] && [lindex $free [expr {$start + $count / 2}]] < $middle} { incr start }
+    set lanes [lrange $free $start [expr {$start + $count - 1}]]
+    set lane 0
+    foreach entry $ranked {
+      set member [lindex $entry 0]
+      set y [lindex $lanes $lane]
+      set plan [lindex $plans $member]
+      dict set plan location [list [dict get $plan edge] $y]
+      dict set plan y_cross $y
+      lset plans $member $plan
+      incr lane
+    }
+    puts [format "plan_crossings: %d nets of %s cross in lanes %.2f um apart, y %.2f to %.2f um, clear of %d M6 blockages" \
+      $count $group [expr {$pitch / double($dbu)}] [expr {[lindex $lanes 0] / double($dbu)}] \
+      [expr {[lindex $lanes end] / double($dbu)}] [llength $blocked]]
+  }
+  return $plans
+}
+
+# y spans of the supply grid's M6 shapes over a partition: the pads of the via stacks that join its M5 pins
+# to the M8 rows
+proc m6_blockages {block box} {
+  set spans {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape xMax] <= [$box xMin] || [$shape xMin] >= [$box xMax]} continue
+        if {![$shape isVia]} {
+          if {[[$shape getTechLayer] getName] eq "M6"} { lappend spans [list [$shape yMin] [$shape yMax]] }
+          continue
+        }
+        set via [$shape getBlockVia]
+        if {$via eq "NULL"} { set via [$shape getTechVia] }
+        lassign [$shape getViaXY] x y
+        foreach part [$via getBoxes] {
+          set layer [$part getTechLayer]
+          if {$layer eq "NULL" || [$layer getName] ne "M6"} continue
+          lappend spans [list [expr {$y + [$part yMin]}] [expr {$y + [$part yMax]}]]
+        }
+      }
+    }
+  }
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span bottom top
+    if {[llength $merged] && $bottom <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $top)}]
+    } else {
+      lappend merged $span
+    }
+  }
+  return $merged
 }
 
 proc plan_crossings {block} {
@@ -62,7 +164,10 @@ proc plan_crossings {block} {
   set planned 0
   set repeated 0
   set skipped {}
+  set plans {}
   set boxes [partition_boxes $block]
+  set blocked {}
+  foreach box $boxes { lappend blocked [m6_blockages $block $box] }
   set index 0
   foreach inst [$block getInsts] {
     if {[regexp {(^|/)cross_([0-9]+)(_far)?$} [$inst getName] -> prefix number]} {
@@ -115,20 +220,28 @@ proc plan_crossings {block} {
     }
     set count [llength $far]
     set y_far [expr {min(max($y_sum / $count, [$box yMin]), [$box yMax])}]
-    if {abs($dx - $edge) <= $near} {
-      set location [list $dx $dy]
-      set y_cross $dy
+    set group "$side [lindex [split [string map {\\ {}} [[$driver getInst] getName]] /] 0]"
+    if {abs($dx - $edge) <= $near && $reach_far} {
+      set plan [list location [list $dx $dy] y_cross $dy group $group]
     } else {
-      set location [list $edge $y_far]
-      set y_cross $y_far
+      set plan [list location [list $edge $y_far] y_cross $y_far group {}]
     }
+    lappend plans [dict merge $plan [dict create far $far far_edge $far_edge reach_far $reach_far edge $edge dy $dy \
+      low [$box yMin] high [$box yMax] blocked [lindex $blocked [lsearch -exact $boxes $box]]]]
+  }
+
+  # A station's bus crosses in lanes a row apart, centred on the station (see spread_groups)
+  set plans [spread_lanes $plans [[[lindex [$block getRows] 0] getSite] getHeight] $margin $dbu]
+
+  foreach plan $plans {
     set name cross_$index
     incr index
-    insert_buffer -buffer_cell $::crossing_driver -load_pins $far -buffer_name $name -net_name ${name}_net \
-      -location [lmap value $location {expr {$value / double($dbu)}}]
-    if {$reach_far} {
-      insert_buffer -buffer_cell $::crossing_receiver -load_pins $far -buffer_name ${name}_far \
-        -net_name ${name}_far_net -location [list [expr {$far_edge / double($dbu)}] [expr {$y_cross / double($dbu)}]]
+    insert_buffer -buffer_cell $::crossing_driver -load_pins [dict get $plan far] -buffer_name $name -net_name ${name}_net \
+      -location [lmap value [dict get $plan location] {expr {$value / double($dbu)}}]
+    if {[dict get $plan reach_far]} {
+      insert_buffer -buffer_cell $::crossing_receiver -load_pins [dict get $plan far] -buffer_name ${name}_far \
+        -net_name ${name}_far_net -location [list [expr {[dict get $plan far_edge] / double($dbu)}] \
+        [expr {[dict get $plan y_cross] / double($dbu)}]]
       incr repeated
     }
     incr planned

@@ -71,12 +71,14 @@ proc cts_repair {{setup_iterations 0} {hold_iterations 0} {partition ""}} {
   repair_timing -setup -setup_margin 5 -repair_tns 100 {*}$setup_bound -verbose
   repair_timing -setup -setup_margin 25 -repair_tns 100 {*}$setup_bound -verbose
   repair_hold $hold_bound
+  line_up_hold_chains
   # Legalization moves the repair's buffers, by up to 43 um where they were dropped over the partition, and a
   # second round mends what that changed (30 setup and 50 hold endpoints in a trial).
   cts_legalize
   estimate_parasitics -placement
   repair_timing -setup -setup_margin 25 -repair_tns 100 {*}$setup_bound -verbose
   repair_hold $hold_bound
+  line_up_hold_chains
   # global_connect skips an instance that is marked do-not-touch
   foreach inst $held { $inst setDoNotTouch 0 }
   cts_legalize
@@ -99,6 +101,69 @@ proc repair_hold {bound {margin 14} {scan_margin 10} {setup_margin 0} {leaf_only
   set_false_path -hold -to $links
   repair_timing -hold -hold_margin $margin -setup_margin $setup_margin {*}$bound -verbose
   unset_path_exceptions -hold -to $links
+}
+
+# Hold buffers in series stand evenly on the line from the chain's driver to its loads. Each repair pass put its
+# buffers at their own pins, and legalization scattered them around the sample input registers: a chain of ten
+# hold buffers from a din_data pin to its register 10 um away ran 100 to 166 um of wire, and on trial agc-r11's
+# routes eight of them took 489 ps at SS (61 ps each, where a BUFx2 with its load gives about 30).
+proc line_up_hold_chains {} {
+  set block [ord::get_db_block]
+  set chains 0
+  foreach inst [$block getInsts] {
+    if {![is_hold_buffer $inst]} continue
+    set start [net_source_point [[$inst findITerm A] getNet]]
+    if {$start eq ""} continue
+    set chain [list $inst]
+    while {1} {
+      set out [[[lindex $chain end] findITerm Y] getNet]
+      set loads {}
+      foreach iterm [$out getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+      }
+      if {[llength $loads] != 1 || [llength [$out getBTerms]] || ![is_hold_buffer [[lindex $loads 0] getInst]]} break
+      lappend chain [[lindex $loads 0] getInst]
+    }
+    if {![llength $loads]} continue
+    set x_end 0.0
+    set y_end 0.0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      set x_end [expr {$x_end + $x / double([llength $loads])}]
+      set y_end [expr {$y_end + $y / double([llength $loads])}]
+    }
+    lassign $start kind x_start y_start
+    set count [llength $chain]
+    set index 0
+    foreach buffer $chain {
+      incr index
+      set share [expr {$index / double($count + 1)}]
+      $buffer setLocation [expr {round($x_start + $share * ($x_end - $x_start))}] \
+        [expr {round($y_start + $share * ($y_end - $y_start))}]
+    }
+    incr chains
+  }
+  puts "line_up_hold_chains: $chains chains"
+}
+
+proc is_hold_buffer {inst} {
+  return [expr {[string match hold* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}]
+}
+
+# where a net is driven from, a port or a cell that is no hold buffer: {kind x y}, or "" for a hold buffer
+proc net_source_point {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list port [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    if {[is_hold_buffer [$iterm getInst]]} { return "" }
+    lassign [$iterm getAvgXY] found x y
+    return [list cell $x $y]
+  }
+  return ""
 }
 
 # a scan input whose launching flop, through buffers, shares the capturing flop's clock net

@@ -168,14 +168,16 @@ if {$added || $removed || $resized} {
   }
 }
 
-# signal nets that the routed stage left in a violation are routed again from new guides
+# signal nets that the routed stage left in a violation are routed again from new guides. A clock net keeps
+# its wires and its partner in the violation moves: agc-r11's ECO route of ring_clk among held wires ended with
+# 10 violations to its neighbours.
 set channel [open $build/reports/route_drc.rpt]
 set marked [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
 close $channel
 set rerouted 0
 foreach source $marked {
   set net [$block findNet [string range $source 4 end]]
-  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
   odb::dbWire_destroy [$net getWire]
   incr rerouted
 }
@@ -210,76 +212,97 @@ if {[llength $changed] == 0} {
 
 source [file dirname [info script]]/eco_hold.tcl
 
-set bucket 2000
-set zones {}
-foreach inst $free {
-  set box [$inst getBBox]
-  for {set x [expr {[$box xMin] / $bucket}]} {$x <= [$box xMax] / $bucket} {incr x} {
-    for {set y [expr {[$box yMin] / $bucket}]} {$y <= [$box yMax] / $bucket} {incr y} {
-      dict lappend zones $x,$y [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+# A level may route every signal net again from its guides (ECO_ROUTE_ALL) rather than among held wires. The
+# router does not check line ends and corners against held metal, so the check rounds that follow such a route
+# kept finding markers at held wires (agc-r8: 14, 12, 3; trial agc-r11b: 22, and 18 violations after the route
+# among held wires), where a route of the whole level from its guides is checked as the routed stage's was.
+set route_all [expr {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)}]
+set passes 10
+set held {}
+if {$route_all} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  record "nets routed again from their guides" [expr {$cleared + [llength $changed]}]
+  foreach obstruction $strips {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set passes $::env(ECO_ROUTE_PASSES)
+} else {
+  set bucket 2000
+  set zones {}
+  foreach inst $free {
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bucket}]} {$x <= [$box xMax] / $bucket} {incr x} {
+      for {set y [expr {[$box yMin] / $bucket}]} {$y <= [$box yMax] / $bucket} {incr y} {
+        dict lappend zones $x,$y [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
     }
   }
-}
 
-# Held wires leave the router no room to move a neighbour. On agc-r6, with every other wire held, the route of
-# 534 nets ended at 414 violations after ten passes (2,487 after the first), 413 of them within 10 um of a new
-# cell and 395 within 0.5 um of a changed net's guides on M1 to M3. So nets with wires on M1 to M3 around each
-# new or moved cell, each violation of the routed stage and the low guides of each changed net keep their
-# wires as the router's own, which it may rip up and route again. Clock nets with a non-default rule stay held,
-# since the router drops their taper.
-set halo_width 2000
-set halo {}
-proc add_halo {x1 y1 x2 y2} {
-  upvar halo halo bucket bucket
-  for {set x [expr {$x1 / $bucket}]} {$x <= $x2 / $bucket} {incr x} {
-    for {set y [expr {$y1 / $bucket}]} {$y <= $y2 / $bucket} {incr y} {
-      dict lappend halo $x,$y [list $x1 $y1 $x2 $y2]
+  # Held wires leave the router no room to move a neighbour. On agc-r6, with every other wire held, the route of
+  # 534 nets ended at 414 violations after ten passes (2,487 after the first), 413 of them within 10 um of a new
+  # cell and 395 within 0.5 um of a changed net's guides on M1 to M3. So nets with wires on M1 to M3 around each
+  # new or moved cell, each violation of the routed stage and the low guides of each changed net keep their
+  # wires as the router's own, which it may rip up and route again. Clock nets with a non-default rule stay held,
+  # since the router drops their taper.
+  set halo_width 2000
+  set halo {}
+  proc add_halo {x1 y1 x2 y2} {
+    upvar halo halo bucket bucket
+    for {set x [expr {$x1 / $bucket}]} {$x <= $x2 / $bucket} {incr x} {
+      for {set y [expr {$y1 / $bucket}]} {$y <= $y2 / $bucket} {incr y} {
+        dict lappend halo $x,$y [list $x1 $y1 $x2 $y2]
+      }
     }
   }
-}
-foreach inst $free {
-  set box [$inst getBBox]
-  add_halo [expr {[$box xMin] - $halo_width}] [expr {[$box yMin] - $halo_width}] \
-    [expr {[$box xMax] + $halo_width}] [expr {[$box yMax] + $halo_width}]
-}
-set dbu [$block getDbUnitsPerMicron]
-set channel [open $build/reports/route_drc.rpt]
-foreach {all x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [read $channel]] {
-  add_halo [expr {round($x1 * $dbu) - $halo_width}] [expr {round($y1 * $dbu) - $halo_width}] \
-    [expr {round($x2 * $dbu) + $halo_width}] [expr {round($y2 * $dbu) + $halo_width}]
-}
-close $channel
-foreach name $changed {
-  foreach guide [[$block findNet $name] getGuides] {
-    if {[[$guide getLayer] getName] ni {M1 M2 M3}} continue
-    set box [$guide getBox]
-    add_halo [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  foreach inst $free {
+    set box [$inst getBBox]
+    add_halo [expr {[$box xMin] - $halo_width}] [expr {[$box yMin] - $halo_width}] \
+      [expr {[$box xMax] + $halo_width}] [expr {[$box yMax] + $halo_width}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set channel [open $build/reports/route_drc.rpt]
+  foreach {all x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [read $channel]] {
+    add_halo [expr {round($x1 * $dbu) - $halo_width}] [expr {round($y1 * $dbu) - $halo_width}] \
+      [expr {round($x2 * $dbu) + $halo_width}] [expr {round($y2 * $dbu) + $halo_width}]
+  }
+  close $channel
+  foreach name $changed {
+    foreach guide [[$block findNet $name] getGuides] {
+      if {[[$guide getLayer] getName] ni {M1 M2 M3}} continue
+      set box [$guide getBox]
+      add_halo [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+
+  lassign [hold_wires $block $zones $bucket $halo] held blocked kept
+  set changed [concat $changed $blocked]
+  record "nets under new cells routed again" [llength $blocked]
+  record "nets held as fixed wiring" [expr {[llength $held] / 4}]
+  record "nets free around the changes" [llength $kept]
+  set channel [open $build/reports/eco_nets.txt w]
+  puts $channel [join [lsort $changed] \n]
+  close $channel
+  set channel [open $build/reports/eco_free.txt w]
+  puts $channel [join [lsort $kept] \n]
+  close $channel
+
+  # The changed nets get guides around the held wiring. Those kept from the routed stage led a net back into the
+  # spot where it had failed, next to a macro edge.
+  global_route -allow_congestion
+  foreach obstruction $strips {
+    odb::dbObstruction_destroy $obstruction
   }
 }
 
-lassign [hold_wires $block $zones $bucket $halo] held blocked kept
-set changed [concat $changed $blocked]
-record "nets under new cells routed again" [llength $blocked]
-record "nets held as fixed wiring" [expr {[llength $held] / 4}]
-record "nets free around the changes" [llength $kept]
-set channel [open $build/reports/eco_nets.txt w]
-puts $channel [join [lsort $changed] \n]
-close $channel
-set channel [open $build/reports/eco_free.txt w]
-puts $channel [join [lsort $kept] \n]
-close $channel
-
-# The changed nets get guides around the held wiring. Those kept from the routed stage led a net back into the
-# spot where it had failed, next to a macro edge.
-global_route -allow_congestion
-foreach obstruction $strips {
-  odb::dbObstruction_destroy $obstruction
-}
-
-# Ten passes, since a few nets among fixed metal either clear early or not at all. The router can stop on a pin
-# without an access point (DRT-1231) of a net that was not touched; that net loses its wire and the route runs
-# once more.
-set failed [catch {detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 10 -verbose 1} message]
+# Ten passes among held wires, since a few nets among fixed metal either clear early or not at all. The router
+# can stop on a pin without an access point (DRT-1231) of a net that was not touched; that net loses its wire and
+# the route runs once more.
+set failed [catch {detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $passes -verbose 1} message]
 if {$failed} {
   flush stdout
   set channel [open $build/eco.log]
@@ -307,7 +330,7 @@ if {$failed} {
     set channel [open $build/reports/eco_nets.txt w]
     puts $channel [join [lsort $changed] \n]
     close $channel
-    set failed [catch {detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 10 -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $passes -verbose 1} message]
   }
 }
 release_wires $held
@@ -349,6 +372,11 @@ close $report
 # converges.
 set check [file dirname [info script]]/eco_check.tcl
 set rounds [expr {[info exists ::env(ECO_CHECK_ROUNDS)] ? $::env(ECO_CHECK_ROUNDS) : 3}]
+# a route of the whole level holds no wire, so it needs no round
+if {$route_all} {
+  set rounds 0
+}
+set found ""
 for {set round 1} {$round <= $rounds} {incr round} {
   set ::env(ECO_ROUND) $round
   foreach step {check route} {

@@ -52,7 +52,9 @@ proc ::repair_timing {args} {
   }
   ::repair_timing_common {*}$args
 }
-# The check rounds after the route found 14, 12 and 3 markers at held wires on agc-r8, where the common stage's
-# three rounds ended; the top takes up to six.
-set ::env(ECO_CHECK_ROUNDS) 6
+# Any change routes the whole top again from its guides, with the routed stage's passes (eco.tcl). The check
+# rounds after a route among held wires did not converge here: 14, 12 and 3 markers on agc-r8, and in trial
+# agc-r11b 22 markers and a route that ended with 18 violations.
+set ::env(ECO_ROUTE_ALL) 1
+set ::env(ECO_ROUTE_PASSES) 25
 source [file dirname [info script]]/eco.tcl

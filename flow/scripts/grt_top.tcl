@@ -9,6 +9,11 @@ source [file dirname [info script]]/routing.tcl
 global_route_layers
 set block [ord::get_db_block]
 set strips [partition_strips $block]
+
+# A station's bus crosses in lanes a row apart (crossings.tcl), about four M6 tracks. A rule of twice the
+# spacing for those nets on M6 as well kept the router in its overflow iterations: it dropped the rule on 20
+# nets, and on the clock trees' root nets, after 50 of them (trial agc-r11a).
+source [file dirname [info script]]/crossings.tcl
 global_route -congestion_iterations 50 -resistance_aware -congestion_report_file $build/reports/congestion.rpt -verbose
 foreach obstruction $strips { odb::dbObstruction_destroy $obstruction }
 
@@ -28,7 +33,6 @@ set_placement_padding -global -left 0 -right 0
 # A net across the partition can take no buffer over it, and one dropped there is only legalized to the edge,
 # so the repair leaves the nets across the partition alone (crossings.tcl).
 # A second pass takes the nets that the incremental route of the first sent around the SRAM pin columns.
-source [file dirname [info script]]/crossings.tcl
 keep_crossings_from_repair 0
 foreach pass {1 2} {
   estimate_parasitics -global_routing

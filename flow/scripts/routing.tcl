@@ -16,11 +16,12 @@ proc global_route_layers {} {
 # left the top row of routing cells open, so the caller removes the blockages again before it writes the
 # database.
 #
-# Over a hardened partition M6 is the only horizontal layer, and the router counts only 4 of its 9 tracks in a
-# routing cell there as free, with no wire or grid shape in the cell. The buses across the partition overflowed
-# that, and the overflow iterations bent their nets from row to row on M7, up to twice their span and 424 ps of
-# slew at the far buffer (run agc-r4). M6 is counted twice over, and halved again outside the partitions, so
-# that the router sees 8 free tracks over a partition and 9 elsewhere.
+# M6 keeps all its tracks, over the partition and beside it. Agc-r4's buses across the partition overflowed
+# the 4 of 9 M6 tracks a routing cell that the router counted there, and its overflow iterations bent them from
+# row to row on M7, up to twice their span and 424 ps of slew at the far buffer. M6 was then counted twice over
+# (-1.0) and halved again outside the partitions, but any reduction of M6 underflows at the 334 routing-cell
+# edges where the grid's via stacks leave no M6 track (GRT-0113): they wrapped to 65,531 tracks, and the
+# router saw free room there in every route up to agc-r8. At no reduction M6 has no underflow.
 proc partition_strips {block} {
   set tech [ord::get_db_tech]
   set die [$block getDieArea]
@@ -37,16 +38,7 @@ proc partition_strips {block} {
       }
     }
     if {![llength $strips]} continue
-
-    set_global_routing_layer_adjustment M6 -1.0
-    foreach {x0 y0 x1 y1} [list [$die xMin] [$die yMin] [$box xMin] [$die yMax] \
-                              [$box xMax] [$die yMin] [$die xMax] [$die yMax] \
-                              [$box xMin] [$die yMin] [$box xMax] [$box yMin] \
-                              [$box xMin] [$box yMax] [$box xMax] [$die yMax]] {
-      if {$x1 <= $x0 || $y1 <= $y0} continue
-      set_global_routing_region_adjustment [lmap value [list $x0 $y0 $x1 $y1] {expr {$value / double($dbu)}}] \
-        -layer M6 -adjustment 0.5
-    }
+    set_global_routing_layer_adjustment M6 0.0
   }
   return $strips
 }
