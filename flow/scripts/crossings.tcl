@@ -57,67 +57,167 @@ proc planned_driver {inst} {
   return [regexp {(^|/)cross_[0-9]+(_far)?$} [$inst getName]]
 }
 
-# Lanes for a station's bus
+# Lanes for the nets that cross
 # The planned drivers of a station stood beside its cells, so its bus crossed in the station's height: the
 # output bus's 257 nets in 34.6 um, side by side on M6 at the minimum spacing, where the worst carried 52 of
 # their 60 fF as coupling (29 far-edge repeaters up to 380 ps of slew at SS, run agc-r8). Twice the spacing
 # for them needs 514 M6 tracks, against 541 over the station and fewer over its far repeaters, and the global
-# router dropped the rule on 25 nets after 50 overflow iterations (trial agc-r10). So a group of at least
-# spread_groups nets from one unit on one side crosses in lanes one row apart, in the order of its drivers,
-# centred on them: each planned driver stands at the edge at its lane, and its far repeater at the far edge.
+# router dropped the rule on 25 nets after 50 overflow iterations (trial agc-r10). So every planned net crosses
+# in a lane of its own, a placement row (0.27 um, about four M6 tracks) that no other planned net takes: a group
+# of at least spread_groups nets from one unit on one side in adjacent lanes, in the order of its drivers and
+# centred on them, and every other net in the free lane nearest to where it crossed before.
 #
 # No lane runs within three rows (a routing cell) of the pads that the grid's via stacks put on M6 over the
-# partition, at the M8 rows, since the routing cells there have no M6 track left. This alone did not clear the
-# global route: legalization still moved about 20 planned drivers and far repeaters onto those rows, and their
-# nets began with 1,140 overflows on M6 (1,155 with lanes on the rows, trial agc-r12).
+# partition, at the M8 rows, since the routing cells there have no M6 track left. Legalization moved about 20
+# planned drivers and far repeaters of trial agc-r12 onto those rows and off their lanes by up to 1.6 um, and
+# the global route bent their nets onto M7 and M3 (cross_263's driver and far repeater four rows apart, 360.1 ps
+# of slew on the routes). So each planned driver and far repeater stands on its lane's row, at the row's end
+# nearest to the partition, FIRM, which legalization keeps.
 set ::spread_groups 64
-proc spread_lanes {plans pitch margin dbu} {
+
+# rows that end (west) or start (east) within reach of a partition's edge, by their y
+proc lane_rows {block box side reach} {
+  set rows {}
+  foreach row [$block getRows] {
+    set bb [$row getBBox]
+    if {[$bb yMax] <= [$box yMin] || [$bb yMin] >= [$box yMax]} continue
+    if {$side eq "west"} {
+      set gap [expr {[$box xMin] - [$bb xMax]}]
+    } else {
+      set gap [expr {[$bb xMin] - [$box xMax]}]
+    }
+    if {$gap < 0 || $gap > $reach} continue
+    set y [$bb yMin]
+    if {[dict exists $rows $y]} {
+      set old [dict get $rows $y]
+      set old_bb [$old getBBox]
+      set old_gap [expr {$side eq "west" ? [$box xMin] - [$old_bb xMax] : [$old_bb xMin] - [$box xMax]}]
+      if {$old_gap <= $gap} continue
+    }
+    dict set rows $y $row
+  }
+  return $rows
+}
+
+# the y of every planned driver and far repeater that stands already
+proc lanes_taken {block} {
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[regexp {(^|/)cross_[0-9]+(_far)?[0-9]*$} [$inst getName]]} { dict set taken [[$inst getBBox] yMin] 1 }
+  }
+  return $taken
+}
+
+proc spread_lanes {block box plans pitch margin dbu} {
+  set reach [expr {20 * $dbu}]
+  set west [lane_rows $block $box west $reach]
+  set east [lane_rows $block $box east $reach]
+  set taken [lanes_taken $block]
+  set blocked [m6_blockages $block $box]
+  set clear [expr {3 * $pitch}]
+  set free {}
+  foreach y [lsort -integer [dict keys $west]] {
+    if {![dict exists $east $y] || [dict exists $taken $y]} continue
+    if {$y < [$box yMin] + $margin || $y + $pitch > [$box yMax] - $margin} continue
+    set near_pad 0
+    foreach span $blocked {
+      lassign $span bottom top
+      if {$y + $pitch > $bottom - $clear && $y < $top + $clear} { set near_pad 1 }
+    }
+    if {!$near_pad} { lappend free $y }
+  }
+  set free_count [llength $free]
+
   set groups {}
   set index 0
   foreach plan $plans {
     if {[dict get $plan group] ne ""} { dict lappend groups [dict get $plan group] $index }
     incr index
   }
-  set clear [expr {3 * $pitch}]
+  set laned {}
   dict for {group members} $groups {
     set count [llength $members]
     if {$count < $::spread_groups} continue
     set ranked [lsort -integer -index 1 [lmap member $members {list $member [dict get [lindex $plans $member] dy]}]]
     set sum 0
     foreach entry $ranked { incr sum [lindex $entry 1] }
-    set first [lindex $plans [lindex $ranked 0 0]]
-    set low [expr {[dict get $first low] + $margin}]
-    set high [expr {[dict get $first high] - $margin}]
-    set blocked [dict get $first blocked]
-    set free {}
-    for {set y $low} {$y <= $high} {incr y $pitch} {
-      set taken 0
-      foreach span $blocked {
-        lassign $span bottom top
-        if {$y > $bottom - $clear && $y < $top + $clear} { set taken 1 }
-      }
-      if {!$taken} { lappend free $y }
-    }
     if {[llength $free] < $count} { error "spread_lanes: $count nets of $group, [llength $free] free lanes" }
     set middle [expr {$sum / $count}]
     set start 0
     while {$start + $count < [llength $free] && [lindex $free [expr {$start + $count / 2}]] < $middle} { incr start }
     set lanes [lrange $free $start [expr {$start + $count - 1}]]
+    set free [lreplace $free $start [expr {$start + $count - 1}]]
     set lane 0
     foreach entry $ranked {
       set member [lindex $entry 0]
-      set y [lindex $lanes $lane]
-      set plan [lindex $plans $member]
-      dict set plan location [list [dict get $plan edge] $y]
-      dict set plan y_cross $y
-      lset plans $member $plan
+      lset plans $member [dict replace [lindex $plans $member] y_cross [lindex $lanes $lane]]
+      dict set laned $member 1
       incr lane
     }
-    puts [format "plan_crossings: %d nets of %s cross in lanes %.2f um apart, y %.2f to %.2f um, clear of %d M6 blockages" \
-      $count $group [expr {$pitch / double($dbu)}] [expr {[lindex $lanes 0] / double($dbu)}] \
-      [expr {[lindex $lanes end] / double($dbu)}] [llength $blocked]]
+    puts [format "plan_crossings: %d nets of %s cross in adjacent lanes, y %.2f to %.2f um" \
+      $count $group [expr {[lindex $lanes 0] / double($dbu)}] [expr {[lindex $lanes end] / double($dbu)}]]
   }
-  return $plans
+  set index 0
+  foreach plan $plans {
+    if {![dict exists $laned $index]} {
+      if {![llength $free]} { error "spread_lanes: no free lane left for [llength $plans] nets ($free_count free)" }
+      set want [dict get $plan y_cross]
+      set best 0
+      for {set i 1} {$i < [llength $free]} {incr i} {
+        if {abs([lindex $free $i] - $want) < abs([lindex $free $best] - $want)} { set best $i }
+      }
+      lset plans $index [dict replace $plan y_cross [lindex $free $best]]
+      set free [lreplace $free $best $best]
+    }
+    incr index
+  }
+  puts [format "plan_crossings: %d nets in lanes, %d of %d free lanes left, clear of %d M6 pad spans" \
+    [llength $plans] [llength $free] $free_count [llength $blocked]]
+  return [list $plans $west $east]
+}
+
+# fixed cells of each row, as x spans by the row's y
+proc row_fixed_spans {block} {
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set bb [$inst getBBox]
+    dict lappend spans [$bb yMin] [list [$bb xMin] [$bb xMax]]
+  }
+  return $spans
+}
+
+# a planned cell on its lane's row, at the end nearest to the partition, clear of the row's fixed cells
+proc stand_on_lane {inst row side spans_name} {
+  upvar $spans_name spans
+  set bb [$row getBBox]
+  set y [$bb yMin]
+  set site [[$row getSite] getWidth]
+  set width [[$inst getMaster] getWidth]
+  set fixed [expr {[dict exists $spans $y] ? [dict get $spans $y] : {}}]
+  if {$side eq "west"} {
+    set x [expr {[$bb xMin] + (([$bb xMax] - [$bb xMin] - $width) / $site) * $site}]
+    set step [expr {-$site}]
+  } else {
+    set x [$bb xMin]
+    set step $site
+  }
+  while {$x >= [$bb xMin] && $x + $width <= [$bb xMax]} {
+    set clash 0
+    foreach span $fixed {
+      lassign $span low high
+      if {$x < $high && $x + $width > $low} { set clash 1; break }
+    }
+    if {!$clash} {
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      dict lappend spans $y [list $x [expr {$x + $width}]]
+      return
+    }
+    incr x $step
+  }
+  error "stand_on_lane: no room for [$inst getName] on [$row getName]"
 }
 
 # y spans of the supply grid's M6 shapes over a partition: the pads of the via stacks that join its M5 pins
@@ -156,6 +256,15 @@ proc m6_blockages {block box} {
   return $merged
 }
 
+# the cell that now drives a load pin (the buffer that insert_buffer put before it)
+proc planned_cell_of {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  error "planned_cell_of: [get_full_name $pin] has no driver"
+}
+
 proc plan_crossings {block} {
   set dbu [$block getDbUnitsPerMicron]
   set near [expr {15 * $dbu}]
@@ -166,8 +275,6 @@ proc plan_crossings {block} {
   set skipped {}
   set plans {}
   set boxes [partition_boxes $block]
-  set blocked {}
-  foreach box $boxes { lappend blocked [m6_blockages $block $box] }
   set index 0
   foreach inst [$block getInsts] {
     if {[regexp {(^|/)cross_([0-9]+)(_far)?$} [$inst getName] -> prefix number]} {
@@ -222,26 +329,42 @@ proc plan_crossings {block} {
     set y_far [expr {min(max($y_sum / $count, [$box yMin]), [$box yMax])}]
     set group "$side [lindex [split [string map {\\ {}} [[$driver getInst] getName]] /] 0]"
     if {abs($dx - $edge) <= $near && $reach_far} {
-      set plan [list location [list $dx $dy] y_cross $dy group $group]
+      set plan [list y_cross $dy group $group]
     } else {
-      set plan [list location [list $edge $y_far] y_cross $y_far group {}]
+      set plan [list y_cross $y_far group {}]
     }
     lappend plans [dict merge $plan [dict create far $far far_edge $far_edge reach_far $reach_far edge $edge dy $dy \
-      low [$box yMin] high [$box yMax] blocked [lindex $blocked [lsearch -exact $boxes $box]]]]
+      side $side]]
   }
+  if {![llength $plans]} {
+    puts "plan_crossings: no new net across the partition"
+    foreach item $skipped { puts "plan_crossings: not planned: $item" }
+    return
+  }
+  if {[llength $boxes] != 1} { error "plan_crossings: lanes are planned for one partition, found [llength $boxes]" }
 
-  # A station's bus crosses in lanes a row apart, centred on the station (see spread_groups)
-  set plans [spread_lanes $plans [[[lindex [$block getRows] 0] getSite] getHeight] $margin $dbu]
+  # every planned net in a lane of its own (see spread_groups)
+  lassign [spread_lanes $block [lindex $boxes 0] $plans [[[lindex [$block getRows] 0] getSite] getHeight] $margin \
+    $dbu] plans rows(west) rows(east)
+  set spans [row_fixed_spans $block]
 
   foreach plan $plans {
     set name cross_$index
     incr index
+    set y [dict get $plan y_cross]
+    set side [dict get $plan side]
+    set other [expr {$side eq "west" ? "east" : "west"}]
+    set first [lindex [dict get $plan far] 0]
     insert_buffer -buffer_cell $::crossing_driver -load_pins [dict get $plan far] -buffer_name $name -net_name ${name}_net \
-      -location [lmap value [dict get $plan location] {expr {$value / double($dbu)}}]
+      -location [list [expr {[dict get $plan edge] / double($dbu)}] [expr {$y / double($dbu)}]]
+    set inst [planned_cell_of $first]
+    stand_on_lane $inst [dict get $rows($side) $y] $side spans
     if {[dict get $plan reach_far]} {
       insert_buffer -buffer_cell $::crossing_receiver -load_pins [dict get $plan far] -buffer_name ${name}_far \
         -net_name ${name}_far_net -location [list [expr {[dict get $plan far_edge] / double($dbu)}] \
-        [expr {[dict get $plan y_cross] / double($dbu)}]]
+        [expr {$y / double($dbu)}]]
+      set inst [planned_cell_of $first]
+      stand_on_lane $inst [dict get $rows($other) $y] $other spans
       incr repeated
     }
     incr planned
