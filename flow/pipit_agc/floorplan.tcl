@@ -80,12 +80,18 @@ place_at $table [expr {$history_x + $history_width}] [expr {$core_top - $table_h
 set south_end [expr {$west_band - 2}]
 # Samples enter and leave in the middle of the west and east edges, beside the input registers and the
 # east station. The ring enters at the north-west beside its register file and leaves at the south-east
-# beside its exit station, and the exponent port sits at the north-east beside its table.
+# beside its exit station, and the exponent port sits at the east edge just below its table.
+# The table stands at the north-east corner with its pins facing the east edge, 0.9 um from the core's edge.
+# Exponent pins in front of those pins (y 123.80 to 130.14 um) left two shorts and spacings on M6 between the
+# table's read data and the outermost VDD stacks there, on trial agc-r12's routes; below the table the port's
+# wires leave the table's pin front free.
+set table_bottom [expr {[[[ord::get_db_block] findInst [lindex $table 0]] getBBox] yMin] / 1000.0}]
 set_io_pin_constraint -region left:30-135 -pin_names {din_* sym_strobe}
 set_io_pin_constraint -region left:137-163 -pin_names {ring_in_* ring_clk ring_rst_n}
 set_io_pin_constraint -region bottom:2-$south_end -pin_names {gcmd_* clk rst_n}
-set_io_pin_constraint -region right:20-118 -pin_names {dout_*}
-set_io_pin_constraint -region right:120-163 -pin_names {exp_*}
+set_io_pin_constraint -region right:20-102 -pin_names {dout_*}
+set_io_pin_constraint -region right:[format %.2f [expr {$table_bottom - 12}]]-[format %.2f [expr {$table_bottom - 1}]] \
+  -pin_names {exp_*}
 set_io_pin_constraint -region right:2-18 -pin_names {ring_out_*}
 
 # The chains are stitched after placement, so the pin placer saw nothing on the scan ports and put all of them
