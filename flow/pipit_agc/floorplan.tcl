@@ -85,7 +85,7 @@ set south_end [expr {$west_band - 2}]
 # Exponent pins in front of those pins (y 123.80 to 130.14 um) left two shorts and spacings on M6 between the
 # table's read data and the outermost VDD stacks there, on trial agc-r12's routes; below the table the port's
 # wires leave the table's pin front free.
-set table_bottom [expr {[[[ord::get_db_block] findInst [lindex $table 0]] getBBox] yMin] / 1000.0}]
+set table_bottom [expr {[[[[ord::get_db_block] findInst [lindex $table 0]] getBBox] yMin] / 1000.0}]
 set_io_pin_constraint -region left:30-135 -pin_names {din_* sym_strobe}
 set_io_pin_constraint -region left:137-163 -pin_names {ring_in_* ring_clk ring_rst_n}
 set_io_pin_constraint -region bottom:2-$south_end -pin_names {gcmd_* clk rst_n}
