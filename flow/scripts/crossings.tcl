@@ -395,3 +395,74 @@ proc keep_crossings_from_repair {{plan 1}} {
     if {[llength $nets]} { unset_dont_touch $nets }
   }
 }
+
+# Straight guides for the nets in lanes
+# Each planned net with a far repeater runs from its planned driver to that repeater on one placement row, but the
+# global router still sent 62 of 274 of them off their lanes on trial agc-r13: 19 ran a routing-cell row of the
+# grid's M6 pads, which have no M6 track, and its overflow iterations then bent them from row to row on M7, up to
+# 180 um of M7 on a 205 um span and 435.8 ps of slew at the far repeater on the global-route estimate (cross_94
+# left its lane on M3 before the partition's edge and crossed on a pad row). Each lane holds one net and a
+# routing-cell row two, of its eight M6 tracks, so the guides of these nets are written anew, straight along the
+# lane: a via stack at each pin's routing cell and one M6 guide between them (with an M7 jog where the two pins
+# fall into neighbouring rows of routing cells). The detailed router follows the guides.
+proc straight_guides {block} {
+  set tech [[$block getDataBase] getTech]
+  set layers {}
+  foreach name {M1 M2 M3 M4 M5 M6 M7} { lappend layers [$tech findLayer $name] }
+  set written 0
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {![regexp {(^|/)cross_[0-9]+$} [$inst getName]] || [$inst findITerm Y] eq "NULL"} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1 || ![regexp {(^|/)cross_[0-9]+_far[0-9]*$} [[[lindex $loads 0] getInst] getName]]} continue
+    # the routing cells of the two pins, from the guides that reach them
+    set cells {}
+    foreach guide [$net getGuides] {
+      if {[$guide isConnectedToTerm]} { lappend cells [$guide getBox] }
+    }
+    set pins {}
+    foreach iterm [list [$inst findITerm Y] [lindex $loads 0]] {
+      lassign [$iterm getAvgXY] found x y
+      # the nearest routing cell that the router joined to a pin (a pin on a cell's edge may sit in either)
+      set cell ""
+      set best 1e12
+      foreach box $cells {
+        set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+        set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+        if {$dx + $dy < $best} { lassign [list $box [expr {$dx + $dy}]] cell best }
+      }
+      if {$cell eq "" || $best > [$cell dx]} break
+      lappend pins $cell
+    }
+    if {[llength $pins] != 2} {
+      lappend kept [$net getName]
+      continue
+    }
+    lassign $pins near far
+    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+    foreach cell $pins {
+      for {set index 0} {$index < 5} {incr index} {
+        odb::dbGuide_create $net [lindex $layers $index] [lindex $layers [expr {$index + 1}]] $cell 0
+      }
+    }
+    set m6 [lindex $layers 5]
+    set m7 [lindex $layers 6]
+    set low [expr {min([$near xMin], [$far xMin])}]
+    set high [expr {max([$near xMax], [$far xMax])}]
+    odb::dbGuide_create $net $m6 $m6 [odb::new_Rect $low [$near yMin] $high [$near yMax]] 0
+    if {[$near yMin] != [$far yMin]} {
+      odb::dbGuide_create $net $m6 $m7 $far 0
+      odb::dbGuide_create $net $m6 $m7 [odb::new_Rect [$far xMin] [$near yMin] [$far xMax] [$near yMax]] 0
+      odb::dbGuide_create $net $m7 $m7 [odb::new_Rect [$far xMin] [expr {min([$near yMin], [$far yMin])}] \
+        [$far xMax] [expr {max([$near yMax], [$far yMax])}]] 0
+    }
+    incr written
+  }
+  puts "straight_guides: $written nets in lanes guided straight, [llength $kept] kept their own guides"
+  foreach name $kept { puts "straight_guides: kept $name (its pins not found in its guides)" }
+}

@@ -45,6 +45,9 @@ check_placement -verbose
 
 # The kit's technology LEF has no antenna rules, so there is no antenna repair.
 
+# the nets in lanes follow them (crossings.tcl)
+straight_guides $block
+
 estimate_parasitics -global_routing
 report_checks -corner slow -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/reports/grt_setup.rpt
 report_checks -corner fast -path_delay min -group_path_count 10 -digits 1 > $build/reports/grt_hold.rpt
