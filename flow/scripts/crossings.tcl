@@ -47,11 +47,222 @@ proc crossing_nets {block} {
 # stations are, and otherwise at the edge, level with the far loads. One BUFx16f across the partition and on
 # to loads up to 80 um beyond it reached 467 ps of slew at SS on a global route (34 of 333 loads over 320 ps,
 # median 245 ps), so a repeater stands at the far edge too, unless every far load is within 20 um of it; the
-# net from that repeater to the far loads is an ordinary one of its band. A net that crosses only after the
-# placement stage, such as a scan link that the stitch made, is planned at the repair that first sees it.
+# net from that repeater to the far loads is an ordinary one of its band. A net without that repeater ends at
+# its far loads, so its planned driver stands at the edge level with them even where its own driver is near.
+# Beside its driver, symbol_count[1]'s planned driver stood 25 um above its station flop, and the net crossed
+# on a slant (u_events_east/q[1], 328.6 ps of slew on trial agc-r11's routes). A net that crosses only after
+# the placement stage, such as a scan link that the stitch made, is planned at the repair that first sees it.
 # Nets driven by a port keep the ordinary repair, which buffers them at the port.
 proc planned_driver {inst} {
   return [regexp {(^|/)cross_[0-9]+(_far)?$} [$inst getName]]
+}
+
+# Lanes for the nets that cross
+# The planned drivers of a station stood beside its cells, so its bus crossed in the station's height: the
+# output bus's 257 nets in 34.6 um, side by side on M6 at the minimum spacing, where the worst carried 52 of
+# their 60 fF as coupling (29 far-edge repeaters up to 380 ps of slew at SS, run agc-r8). Twice the spacing
+# for them needs 514 M6 tracks, against 541 over the station and fewer over its far repeaters, and the global
+# router dropped the rule on 25 nets after 50 overflow iterations (trial agc-r10). So every planned net crosses
+# in a lane of its own, a placement row (0.27 um, about four M6 tracks) that no other planned net takes: a group
+# of at least spread_groups nets from one unit on one side in adjacent lanes, in the order of its drivers and
+# centred on them, and every other net in the free lane nearest to where it crossed before.
+#
+# No lane runs within three rows (a routing cell) of the pads that the grid's via stacks put on M6 over the
+# partition, at the M8 rows, since the routing cells there have no M6 track left. Legalization moved about 20
+# planned drivers and far repeaters of trial agc-r12 onto those rows and off their lanes by up to 1.6 um, and
+# the global route bent their nets onto M7 and M3 (cross_263's driver and far repeater four rows apart, 360.1 ps
+# of slew on the routes). So each planned driver and far repeater stands on its lane's row, at the row's end
+# nearest to the partition, FIRM, which legalization keeps.
+set ::spread_groups 64
+
+# rows that end (west) or start (east) within reach of a partition's edge, by their y
+proc lane_rows {block box side reach} {
+  set rows {}
+  foreach row [$block getRows] {
+    set bb [$row getBBox]
+    if {[$bb yMax] <= [$box yMin] || [$bb yMin] >= [$box yMax]} continue
+    if {$side eq "west"} {
+      set gap [expr {[$box xMin] - [$bb xMax]}]
+    } else {
+      set gap [expr {[$bb xMin] - [$box xMax]}]
+    }
+    if {$gap < 0 || $gap > $reach} continue
+    set y [$bb yMin]
+    if {[dict exists $rows $y]} {
+      set old [dict get $rows $y]
+      set old_bb [$old getBBox]
+      set old_gap [expr {$side eq "west" ? [$box xMin] - [$old_bb xMax] : [$old_bb xMin] - [$box xMax]}]
+      if {$old_gap <= $gap} continue
+    }
+    dict set rows $y $row
+  }
+  return $rows
+}
+
+# the y of every planned driver and far repeater that stands already
+proc lanes_taken {block} {
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[regexp {(^|/)cross_[0-9]+(_far)?[0-9]*$} [$inst getName]]} { dict set taken [[$inst getBBox] yMin] 1 }
+  }
+  return $taken
+}
+
+proc spread_lanes {block box plans pitch margin dbu} {
+  set reach [expr {20 * $dbu}]
+  set west [lane_rows $block $box west $reach]
+  set east [lane_rows $block $box east $reach]
+  set taken [lanes_taken $block]
+  set blocked [m6_blockages $block $box]
+  set clear [expr {3 * $pitch}]
+  set free {}
+  foreach y [lsort -integer [dict keys $west]] {
+    if {![dict exists $east $y] || [dict exists $taken $y]} continue
+    if {$y < [$box yMin] + $margin || $y + $pitch > [$box yMax] - $margin} continue
+    set near_pad 0
+    foreach span $blocked {
+      lassign $span bottom top
+      if {$y + $pitch > $bottom - $clear && $y < $top + $clear} { set near_pad 1 }
+    }
+    if {!$near_pad} { lappend free $y }
+  }
+  set free_count [llength $free]
+
+  set groups {}
+  set index 0
+  foreach plan $plans {
+    if {[dict get $plan group] ne ""} { dict lappend groups [dict get $plan group] $index }
+    incr index
+  }
+  set laned {}
+  dict for {group members} $groups {
+    set count [llength $members]
+    if {$count < $::spread_groups} continue
+    set ranked [lsort -integer -index 1 [lmap member $members {list $member [dict get [lindex $plans $member] dy]}]]
+    set sum 0
+    foreach entry $ranked { incr sum [lindex $entry 1] }
+    if {[llength $free] < $count} { error "spread_lanes: $count nets of $group, [llength $free] free lanes" }
+    set middle [expr {$sum / $count}]
+    set start 0
+    while {$start + $count < [llength $free] && [lindex $free [expr {$start + $count / 2}]] < $middle} { incr start }
+    set lanes [lrange $free $start [expr {$start + $count - 1}]]
+    set free [lreplace $free $start [expr {$start + $count - 1}]]
+    set lane 0
+    foreach entry $ranked {
+      set member [lindex $entry 0]
+      lset plans $member [dict replace [lindex $plans $member] y_cross [lindex $lanes $lane]]
+      dict set laned $member 1
+      incr lane
+    }
+    puts [format "plan_crossings: %d nets of %s cross in adjacent lanes, y %.2f to %.2f um" \
+      $count $group [expr {[lindex $lanes 0] / double($dbu)}] [expr {[lindex $lanes end] / double($dbu)}]]
+  }
+  set index 0
+  foreach plan $plans {
+    if {![dict exists $laned $index]} {
+      if {![llength $free]} { error "spread_lanes: no free lane left for [llength $plans] nets ($free_count free)" }
+      set want [dict get $plan y_cross]
+      set best 0
+      for {set i 1} {$i < [llength $free]} {incr i} {
+        if {abs([lindex $free $i] - $want) < abs([lindex $free $best] - $want)} { set best $i }
+      }
+      lset plans $index [dict replace $plan y_cross [lindex $free $best]]
+      set free [lreplace $free $best $best]
+    }
+    incr index
+  }
+  puts [format "plan_crossings: %d nets in lanes, %d of %d free lanes left, clear of %d M6 pad spans" \
+    [llength $plans] [llength $free] $free_count [llength $blocked]]
+  return [list $plans $west $east]
+}
+
+# fixed cells of each row, as x spans by the row's y
+proc row_fixed_spans {block} {
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set bb [$inst getBBox]
+    dict lappend spans [$bb yMin] [list [$bb xMin] [$bb xMax]]
+  }
+  return $spans
+}
+
+# a planned cell on its lane's row, at the end nearest to the partition, clear of the row's fixed cells
+proc stand_on_lane {inst row side spans_name} {
+  upvar $spans_name spans
+  set bb [$row getBBox]
+  set y [$bb yMin]
+  set site [[$row getSite] getWidth]
+  set width [[$inst getMaster] getWidth]
+  set fixed [expr {[dict exists $spans $y] ? [dict get $spans $y] : {}}]
+  if {$side eq "west"} {
+    set x [expr {[$bb xMin] + (([$bb xMax] - [$bb xMin] - $width) / $site) * $site}]
+    set step [expr {-$site}]
+  } else {
+    set x [$bb xMin]
+    set step $site
+  }
+  while {$x >= [$bb xMin] && $x + $width <= [$bb xMax]} {
+    set clash 0
+    foreach span $fixed {
+      lassign $span low high
+      if {$x < $high && $x + $width > $low} { set clash 1; break }
+    }
+    if {!$clash} {
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      dict lappend spans $y [list $x [expr {$x + $width}]]
+      return
+    }
+    incr x $step
+  }
+  error "stand_on_lane: no room for [$inst getName] on [$row getName]"
+}
+
+# y spans of the supply grid's M6 shapes over a partition: the pads of the via stacks that join its M5 pins
+# to the M8 rows
+proc m6_blockages {block box} {
+  set spans {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape xMax] <= [$box xMin] || [$shape xMin] >= [$box xMax]} continue
+        if {![$shape isVia]} {
+          if {[[$shape getTechLayer] getName] eq "M6"} { lappend spans [list [$shape yMin] [$shape yMax]] }
+          continue
+        }
+        set via [$shape getBlockVia]
+        if {$via eq "NULL"} { set via [$shape getTechVia] }
+        lassign [$shape getViaXY] x y
+        foreach part [$via getBoxes] {
+          set layer [$part getTechLayer]
+          if {$layer eq "NULL" || [$layer getName] ne "M6"} continue
+          lappend spans [list [expr {$y + [$part yMin]}] [expr {$y + [$part yMax]}]]
+        }
+      }
+    }
+  }
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span bottom top
+    if {[llength $merged] && $bottom <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $top)}]
+    } else {
+      lappend merged $span
+    }
+  }
+  return $merged
+}
+
+# the cell that now drives a load pin (the buffer that insert_buffer put before it)
+proc planned_cell_of {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  error "planned_cell_of: [get_full_name $pin] has no driver"
 }
 
 proc plan_crossings {block} {
@@ -62,6 +273,7 @@ proc plan_crossings {block} {
   set planned 0
   set repeated 0
   set skipped {}
+  set plans {}
   set boxes [partition_boxes $block]
   set index 0
   foreach inst [$block getInsts] {
@@ -115,20 +327,44 @@ proc plan_crossings {block} {
     }
     set count [llength $far]
     set y_far [expr {min(max($y_sum / $count, [$box yMin]), [$box yMax])}]
-    if {abs($dx - $edge) <= $near} {
-      set location [list $dx $dy]
-      set y_cross $dy
+    set group "$side [lindex [split [string map {\\ {}} [[$driver getInst] getName]] /] 0]"
+    if {abs($dx - $edge) <= $near && $reach_far} {
+      set plan [list y_cross $dy group $group]
     } else {
-      set location [list $edge $y_far]
-      set y_cross $y_far
+      set plan [list y_cross $y_far group {}]
     }
+    lappend plans [dict merge $plan [dict create far $far far_edge $far_edge reach_far $reach_far edge $edge dy $dy \
+      side $side]]
+  }
+  if {![llength $plans]} {
+    puts "plan_crossings: no new net across the partition"
+    foreach item $skipped { puts "plan_crossings: not planned: $item" }
+    return
+  }
+  if {[llength $boxes] != 1} { error "plan_crossings: lanes are planned for one partition, found [llength $boxes]" }
+
+  # every planned net in a lane of its own (see spread_groups)
+  lassign [spread_lanes $block [lindex $boxes 0] $plans [[[lindex [$block getRows] 0] getSite] getHeight] $margin \
+    $dbu] plans rows(west) rows(east)
+  set spans [row_fixed_spans $block]
+
+  foreach plan $plans {
     set name cross_$index
     incr index
-    insert_buffer -buffer_cell $::crossing_driver -load_pins $far -buffer_name $name -net_name ${name}_net \
-      -location [lmap value $location {expr {$value / double($dbu)}}]
-    if {$reach_far} {
-      insert_buffer -buffer_cell $::crossing_receiver -load_pins $far -buffer_name ${name}_far \
-        -net_name ${name}_far_net -location [list [expr {$far_edge / double($dbu)}] [expr {$y_cross / double($dbu)}]]
+    set y [dict get $plan y_cross]
+    set side [dict get $plan side]
+    set other [expr {$side eq "west" ? "east" : "west"}]
+    set first [lindex [dict get $plan far] 0]
+    insert_buffer -buffer_cell $::crossing_driver -load_pins [dict get $plan far] -buffer_name $name -net_name ${name}_net \
+      -location [list [expr {[dict get $plan edge] / double($dbu)}] [expr {$y / double($dbu)}]]
+    set inst [planned_cell_of $first]
+    stand_on_lane $inst [dict get $rows($side) $y] $side spans
+    if {[dict get $plan reach_far]} {
+      insert_buffer -buffer_cell $::crossing_receiver -load_pins [dict get $plan far] -buffer_name ${name}_far \
+        -net_name ${name}_far_net -location [list [expr {[dict get $plan far_edge] / double($dbu)}] \
+        [expr {$y / double($dbu)}]]
+      set inst [planned_cell_of $first]
+      stand_on_lane $inst [dict get $rows($other) $y] $other spans
       incr repeated
     }
     incr planned
@@ -158,4 +394,75 @@ proc keep_crossings_from_repair {{plan 1}} {
     ::repair_design_with_crossings {*}$args
     if {[llength $nets]} { unset_dont_touch $nets }
   }
+}
+
+# Straight guides for the nets in lanes
+# Each planned net with a far repeater runs from its planned driver to that repeater on one placement row, but the
+# global router still sent 62 of 274 of them off their lanes on trial agc-r13: 19 ran a routing-cell row of the
+# grid's M6 pads, which have no M6 track, and its overflow iterations then bent them from row to row on M7, up to
+# 180 um of M7 on a 205 um span and 435.8 ps of slew at the far repeater on the global-route estimate (cross_94
+# left its lane on M3 before the partition's edge and crossed on a pad row). Each lane holds one net and a
+# routing-cell row two, of its eight M6 tracks, so the guides of these nets are written anew, straight along the
+# lane: a via stack at each pin's routing cell and one M6 guide between them (with an M7 jog where the two pins
+# fall into neighbouring rows of routing cells). The detailed router follows the guides.
+proc straight_guides {block} {
+  set tech [[$block getDataBase] getTech]
+  set layers {}
+  foreach name {M1 M2 M3 M4 M5 M6 M7} { lappend layers [$tech findLayer $name] }
+  set written 0
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {![regexp {(^|/)cross_[0-9]+$} [$inst getName]] || [$inst findITerm Y] eq "NULL"} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1 || ![regexp {(^|/)cross_[0-9]+_far[0-9]*$} [[[lindex $loads 0] getInst] getName]]} continue
+    # the routing cells of the two pins, from the guides that reach them
+    set cells {}
+    foreach guide [$net getGuides] {
+      if {[$guide isConnectedToTerm]} { lappend cells [$guide getBox] }
+    }
+    set pins {}
+    foreach iterm [list [$inst findITerm Y] [lindex $loads 0]] {
+      lassign [$iterm getAvgXY] found x y
+      # the nearest routing cell that the router joined to a pin (a pin on a cell's edge may sit in either)
+      set cell ""
+      set best 1e12
+      foreach box $cells {
+        set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+        set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+        if {$dx + $dy < $best} { lassign [list $box [expr {$dx + $dy}]] cell best }
+      }
+      if {$cell eq "" || $best > [$cell dx]} break
+      lappend pins $cell
+    }
+    if {[llength $pins] != 2} {
+      lappend kept [$net getName]
+      continue
+    }
+    lassign $pins near far
+    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+    foreach cell $pins {
+      for {set index 0} {$index < 5} {incr index} {
+        odb::dbGuide_create $net [lindex $layers $index] [lindex $layers [expr {$index + 1}]] $cell 0
+      }
+    }
+    set m6 [lindex $layers 5]
+    set m7 [lindex $layers 6]
+    set low [expr {min([$near xMin], [$far xMin])}]
+    set high [expr {max([$near xMax], [$far xMax])}]
+    odb::dbGuide_create $net $m6 $m6 [odb::new_Rect $low [$near yMin] $high [$near yMax]] 0
+    if {[$near yMin] != [$far yMin]} {
+      odb::dbGuide_create $net $m6 $m7 $far 0
+      odb::dbGuide_create $net $m6 $m7 [odb::new_Rect [$far xMin] [$near yMin] [$far xMax] [$near yMax]] 0
+      odb::dbGuide_create $net $m7 $m7 [odb::new_Rect [$far xMin] [expr {min([$near yMin], [$far yMin])}] \
+        [$far xMax] [expr {max([$near yMax], [$far yMax])}]] 0
+    }
+    incr written
+  }
+  puts "straight_guides: $written nets in lanes guided straight, [llength $kept] kept their own guides"
+  foreach name $kept { puts "straight_guides: kept $name (its pins not found in its guides)" }
 }
