@@ -112,6 +112,55 @@ repair_design -slew_margin 0 -cap_margin 0
 if {[llength $crossing]} {
   unset_dont_touch $crossing
 }
+
+# The repair above estimates wires from placement, so a net that runs around a macro column looks short to it:
+# on trial fft-r8b a register's input 41 um from its AO22x1 driver, across two banks of stage 1, read 337.4 ps
+# of slew at SS on the extracted parasitics and the repair left it. A driver of a pin that is still over its limit
+# on the extracted parasitics takes the next drive strength of its cell, until the pin meets the limit.
+proc stronger_masters {master} {
+  if {![regexp {^(.*)x([0-9]+[a-z]*)_(ASAP7_75t_[A-Z]+)$} $master -> base drive vt]} { return {} }
+  set area [get_property [lindex [get_lib_cells */$master] 0] area]
+  set found {}
+  foreach cell [get_lib_cells */${base}x*_$vt] {
+    set name [get_name $cell]
+    if {[regexp {x1p|xp} $name] || ![regexp "^${base}x\[0-9\]+\[a-z\]*_$vt\$" $name]} continue
+    set cell_area [get_property $cell area]
+    if {$cell_area > $area} { lappend found [list $name $cell_area] }
+  }
+  return [lmap entry [lsort -real -index 1 $found] {lindex $entry 0}]
+}
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  return [lsort -unique $pins]
+}
+set upsized 0
+foreach name [slew_violators] {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {![llength $pin] || [get_property $pin direction] ne "input"} continue
+  set driver ""
+  foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+    if {[get_property $other direction] eq "output"} { set driver $other }
+  }
+  if {$driver eq ""} continue
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+  set before [[$inst getMaster] getName]
+  foreach master [stronger_masters $before] {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    if {[lsearch -exact [slew_violators] $name] < 0} break
+  }
+  if {[[$inst getMaster] getName] ne $before} {
+    incr upsized
+    puts "eco: [get_full_name $pin] [format %.1f [get_property $pin slew_max]] ps, driver [$inst getName] $before to [[$inst getMaster] getName]"
+  }
+}
+record "drivers upsized for slew, extracted" $upsized
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
