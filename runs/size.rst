@@ -78,3 +78,49 @@ partition and 36,581 at the top at an FFT width of 12, 76,615 in all. The
 excess over the estimate comes from the flow's mapping without ABC, which
 gives more and smaller cells, and from the detectors' comparators and beat
 registers, as listed above.
+
+Constants across the twiddle multipliers' trees
+-----------------------------------------------
+
+The partition's final database of fft-1.0 held 5,379 tie cells (228 um2,
+0.44 points of the top's utilization), and 4,872 of their loads were
+full-adder gates (XNOR2, MAJ) inside the compressor trees of the four
+twiddle multipliers, 609 in each of their eight ``u_tree_re`` and
+``u_tree_im``. The Booth rows that enter a tree are shifted and padded,
+so many of their bits are constants. The flow keeps every module as a
+level of hierarchy (``SYNTH_HIERARCHICAL`` with a minimum size of 0), and
+each tree was mapped on its own, with its constant inputs unknown to it;
+the floorplan then tied each constant pin with a cell of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis of ``pipit_fft``
+     - fft-1.0
+     - Trees flattened into their multipliers (fft-r8)
+     - Hierarchical optimization (fft-r8b)
+   * - Cells
+     - 40,034
+     - 33,802
+     - 34,178
+   * - Area with the 12 SRAMs (um2)
+     - 16,552.1
+     - 15,526.5
+     - 15,539.9
+   * - Registers
+     - 4,304
+     - 4,136
+     - 4,125
+
+Both changes fold the constants, and synthesis also drops the registers
+that then hold a constant (168 and 179, bits of ``saved_re`` and
+``saved_im`` among them). Flattening the trees (commit ``b1e73cf``) made
+the partition harder to route: the clean run of that commit stopped at
+the partition's clock-tree stage, whose preview route ended with 3
+vertical overflows in the pin channel between stage 1's third and fourth
+banks (GRT-0116), and with the preview allowed to end so, the
+global-route stage needed 78 overflow iterations (fft-1.0: 16), with
+setup at -42.8 ps before its repair. Synthesis's own hierarchical
+optimization (``SYNTH_OPT_HIER``, Yosys ``synth -hieropt``) pushes the
+constants into the trees and keeps them as modules; its global route
+needed 15 iterations, and the flow keeps it.

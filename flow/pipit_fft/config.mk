@@ -26,6 +26,10 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_HOME)/flow/scripts/synth_names.tcl
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS = -noabc
+# The Booth rows that enter the twiddle multipliers' compressor trees carry constant bits, which a tree mapped
+# as a module of its own did not see: fft-1.0 tied 4,872 of its gates' pins. Hierarchical optimization pushes
+# constants across module boundaries (synthesis 40,034 to 34,178 cells); flattening the trees did as much, but
+# the partition then routed with 78 overflow iterations against 15 (runs, "Size and FFT width").
 export SYNTH_OPT_HIER = 1
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 941
