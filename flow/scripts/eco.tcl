@@ -418,9 +418,10 @@ close $report
 # the held wires' release, so the new wires are checked, and routed again, in sessions of their own. The
 # timing above does not include such a second route.
 # A level may ask for more rounds (ECO_CHECK_ROUNDS); each round's check finds fewer markers where the router
-# converges.
+# converges. Trial fft-r8b's partition, whose ECO route took 5 nets in stage 1's pin channel, found 11, 8 and 3
+# markers in three rounds, where fft-1.0 had found 8, 5 and none, so each level takes up to six.
 set check [file dirname [info script]]/eco_check.tcl
-set rounds [expr {[info exists ::env(ECO_CHECK_ROUNDS)] ? $::env(ECO_CHECK_ROUNDS) : 3}]
+set rounds [expr {[info exists ::env(ECO_CHECK_ROUNDS)] ? $::env(ECO_CHECK_ROUNDS) : 6}]
 # a route of the whole level holds no wire, so it needs no round
 if {$route_all} {
   set rounds 0
