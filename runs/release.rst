@@ -161,3 +161,25 @@ SDC of each mode, the netlist, the SPEF, and the model's comparison with
 the netlist at SS. The comparison timed 190 checks on the partition
 (largest difference +28.2 ps at ``fft_in_advance`` setup) and 1,416 on the
 top (+388.8 ps at ``rst_n`` setup), the same as on agc-r8 and fft-r7.
+
+Clean run of commit b1e73cf (stopped)
+-------------------------------------
+
+A second ``make signoff NUM_CORES=8`` ran in a fresh clone of commit
+``b1e73cf`` (the twiddle trees flattened into their multipliers, and the
+top's ECO stage keeping 9 ps more hold margin from the input ports), with
+an empty HOME and an empty build folder, from 16:03:05 UTC. It stopped at
+16:17:55 UTC in the partition's clock-tree stage::
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   Error: cts.tcl, 133 GRT-0116
+
+The stage's preview route, which only serves the repair's parasitics, ended
+its 50 overflow iterations with 3 vertical overflows in the pin channel
+between stage 1's third and fourth banks (x 70 to 90 um, y 70 to 80 um),
+where two banks' pins and the stage 2 multiplier's nets meet below the
+macro columns. The partition's placement and routing with the flattened
+trees, the change that followed (hierarchical optimization in synthesis)
+and the runs that tested it are in "Size and FFT width" and "Partition
+routing", run fft-r8b. No level of this run reached a database after
+placement, so it has no figures in the run table.
