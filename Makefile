@@ -72,6 +72,10 @@ ECO_HOLD_MARGIN = 5
 eco_env = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 # the top mends hold by threshold flavour first, which keeps every cell and wire in place
 pipit_agc_eco_SCRIPT = flow/scripts/eco_top.tcl
+# The partition routes every signal net again from its guides when its ECO changes one: on trial fft-r8b the
+# check rounds of a route among held wires found 11, 8, then 2 or 3 markers at held wires up to the sixth, while
+# a whole route of the partition takes about 15 minutes at 8 threads.
+pipit_fft_eco_env = ECO_ROUTE_ALL=1 ECO_ROUTE_PASSES=64
 pipit_agc_eco_INPUTS = flow/scripts/eco_top.tcl flow/scripts/eco_vt.tcl
 
 # GDS
@@ -127,7 +131,7 @@ build/$(1)/drt.hash: FORCE
 	$$(call hash,$$($(1)_VIEWS) build/$(1)/grt.odb flow/scripts/drt.tcl,$$(call stage_env,$(1)))
 build/$(1)/eco.hash: FORCE
 	$$(call hash,$$($(1)_VIEWS) build/$(1)/routed.odb build/$(1)/reports/route_drc.rpt flow/scripts/extract.tcl flow/scripts/routing.tcl \
-	  flow/scripts/eco.tcl flow/scripts/eco_hold.tcl flow/scripts/eco_check.tcl $$($(1)_eco_INPUTS),$$(call stage_env,$(1)) $(eco_env))
+	  flow/scripts/eco.tcl flow/scripts/eco_hold.tcl flow/scripts/eco_check.tcl $$($(1)_eco_INPUTS),$$(call stage_env,$(1)) $(eco_env) $$($(1)_eco_env))
 build/$(1)/final.hash: FORCE
 	$$(call hash,$$($(1)_VIEWS) build/$(1)/eco.odb flow/scripts/final.tcl,$$(call stage_env,$(1)))
 
@@ -154,7 +158,7 @@ build/$(1)/stitched.odb build/$(1)/cts.odb build/$(1)/grt.odb build/$(1)/routed.
 build/$(1)/eco.odb:
 	$$(call stage_env,$(1)) $(OPENROAD) flow/scripts/extract.tcl > build/$(1)/extract.log 2>&1 \
 	  || { tail -20 build/$(1)/extract.log; exit 1; }
-	$$(call stage_env,$(1)) $(eco_env) $(OPENROAD) $$(or $$($(1)_eco_SCRIPT),flow/scripts/eco.tcl) > build/$(1)/eco.log 2>&1 \
+	$$(call stage_env,$(1)) $(eco_env) $$($(1)_eco_env) $(OPENROAD) $$(or $$($(1)_eco_SCRIPT),flow/scripts/eco.tcl) > build/$(1)/eco.log 2>&1 \
 	  || { tail -20 build/$(1)/eco.log; exit 1; }
 
 # GDS from the final DEF; the layer file names its LEFs from the DEF's folder, or the GDS loses its vias
