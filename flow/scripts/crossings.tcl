@@ -46,11 +46,11 @@ proc crossing_nets {block} {
 # A planned driver stands beside the net's own driver when that is within 15 um of the partition, as the bus
 # stations are, and otherwise at the edge, level with the far loads. One BUFx16f across the partition and on
 # to loads up to 80 um beyond it reached 467 ps of slew at SS on a global route (34 of 333 loads over 320 ps,
-# median 245 ps), so a repeater stands at the far edge too, unless every far load is within 20 um of it; the
-# net from that repeater to the far loads is an ordinary one of its band. A net without that repeater ends at
-# its far loads, so its planned driver stands at the edge level with them even where its own driver is near.
-# Beside its driver, symbol_count[1]'s planned driver stood 25 um above its station flop, and the net crossed
-# on a slant (u_events_east/q[1], 328.6 ps of slew on trial agc-r11's routes). A net that crosses only after
+# median 245 ps), so a repeater stands at the far edge too; the net from that repeater to the far loads is an
+# ordinary one of its band. A net whose far loads all stand within 20 um of the far edge crosses level with
+# them even where its own driver is near: beside its driver, symbol_count[1]'s planned driver stood 25 um above
+# its station flop, and the net crossed on a slant (u_events_east/q[1], 328.6 ps of slew on trial agc-r11's
+# routes, when such a net ended at its loads without a repeater). A net that crosses only after
 # the placement stage, such as a scan link that the stitch made, is planned at the repair that first sees it.
 # Nets driven by a port keep the ordinary repair, which buffers them at the port.
 proc planned_driver {inst} {
@@ -359,7 +359,12 @@ proc plan_crossings {block} {
       -location [list [expr {[dict get $plan edge] / double($dbu)}] [expr {$y / double($dbu)}]]
     set inst [planned_cell_of $first]
     stand_on_lane $inst [dict get $rows($side) $y] $side spans
-    if {[dict get $plan reach_far]} {
+    # Every net in a lane ends at a far repeater on its lane's row. A net planned in a later stage may find its lane
+    # far from its loads: on trial agc-r13 four events-station inputs planned at the clock-tree stage crossed at
+    # y 135 to 137 um for loads at y 9 to 19 um, a repair buffer stood at the far edge beside the loads, and the
+    # net, left out of every repair, ran 125 um down M7 to it (405.9 ps of slew). The repeater makes the rest an
+    # ordinary net of its band.
+    if {1} {
       insert_buffer -buffer_cell $::crossing_receiver -load_pins [dict get $plan far] -buffer_name ${name}_far \
         -net_name ${name}_far_net -location [list [expr {[dict get $plan far_edge] / double($dbu)}] \
         [expr {$y / double($dbu)}]]
