@@ -149,7 +149,10 @@ foreach name [slew_violators] {
   }
   if {$driver eq ""} continue
   set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-  if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+  # A fixed cell, such as a planned driver held on its lane, is not legalized again: trial agc-r13's stage
+  # stopped at the placement check (DPL-0033) after two planned drivers went from BUFx16f to BUFx24, which did
+  # not mend their wire-bound slew either.
+  if {$inst eq "NULL" || [$inst isDoNotTouch] || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
   set before [[$inst getMaster] getName]
   foreach master [stronger_masters $before] {
     $inst swapMaster [[ord::get_db] findMaster $master]
