@@ -55,6 +55,15 @@ centres from the lower left corner of the die, along the edge named.
      - M5
      - x 7.93 to 322.00 (chains), 161.05 and 162.49 (enable and mode)
 
+The table gives the pins of release 1.0. The flow committed after it
+(trial agc-r13, "Top clock tree and routing" in ``runs/``) places pins at
+least two tracks apart and 0.5 um clear of the grid's M8 rows, and puts
+the exponent port below its table: ``din_*`` y 68.70 to 96.54, the ring's
+entry y 137.05 to 145.50 (``ring_clk`` 138.48, ``ring_rst_n`` 145.39),
+the south pins x 42.68 to 45.95, ``dout_*`` y 68.99 to 96.73, ``exp_*``
+y 103.84 to 110.17, ``ring_out_*`` y 14.84 to 17.92, ``scan_en`` x 162.38
+and ``test_mode`` x 162.48. Hand-off views of that flow are not yet built.
+
 Signals use M1 to M7 and the LEF abstract blocks M1 to M7 as routed. M8
 and M9 carry the block's supply grid. Its supply pins are the M9 straps,
 1.6 um wide at a 10 um pitch with VDD and VSS alternating, 32 of each,

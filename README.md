@@ -38,6 +38,36 @@ row of `runs/signoff.csv`. The release note is `doc/release.rst`. Commits
 after `d47a7f7` add the `history` test case, stronger ring checks in the
 testbench, and documents; they change no RTL, constraint or flow script.
 
+## After release 1.0: the committed flow and its trials
+
+The flow committed after the release changes both levels. It has not yet
+been run as one `make signoff` from a clean checkout; its figures come from
+trial runs in a second checkout, partition fft-r8b and top agc-r13 around
+it (records "Partition routing", "Top clock tree and routing" and "Size
+and FFT width" in `runs/`).
+
+- Partition: synthesis pushes the constant bits of the Booth rows into the
+  twiddle multipliers' compressor trees (`SYNTH_OPT_HIER`), where fft-1.0
+  had tied 4,872 pins with cells of their own: 34,178 cells against
+  40,034, 5,502 um2 of standard cells against 6,750. fft-r8b routed to no
+  violation in 6 passes and passes every sign-off check but `record`, which
+  compares its figures with fft-1.0's as recorded (setup +55.9 ps, hold
+  +7.3 ps at FF, port skew 23.3 ps, drop 0.44%). The ECO stage gives the
+  driver of a pin over its slew limit on the extracted parasitics a
+  stronger cell, and routes the whole partition again when a net changes.
+- Top: every net across the partition crosses in a lane of its own, its
+  planned driver and far repeater held on the lane's row, and the global
+  route's guides of those nets are written straight along the lanes. The
+  exponent pins stand below the exponent table. agc-r13 routed to no
+  violation in 8 passes (31 minutes), and its far-edge repeaters read
+  213.6 ps at most on the routes (release: 380.0 ps, 29 over 320 ps).
+  AGC_R13_RESULT
+- Utilization of fft-r8b with the release's top is 55.2% (pass); with
+  agc-r13 UTIL_R13.
+- The top's ECO stage keeps 9 ps more hold margin on paths from the input
+  ports, by flavour, for flat timing's earlier mean clock arrival.
+  FLAT_R13
+
 ## Targets and results
 
 Every figure is from the release run (fft-1.0 and agc-1.0, commit `d47a7f7`)
