@@ -425,6 +425,39 @@ inputs in brackets.
      - 2 after 25 passes
      - not read
      - 4,102 hold buffers at the clock tree
+   * - fft-r8
+     - ``pipit_fft``
+     - 12
+     - twiddle trees flattened into their multipliers (commit ``b1e73cf``); the clean run stopped at the clock-tree preview route (GRT-0116), the trial's global route needed 78 overflow iterations
+     - -42.8 at global route before repair, +50.0 after
+     - 0
+     - -9.7 at global route before repair, +12.2 after
+     - 0 after 78 iterations
+     - not routed
+     - not read
+     - 33,802 synthesized
+   * - fft-r8b
+     - ``pipit_fft``
+     - 12
+     - trial: hierarchical optimization in synthesis; routed in 6 passes, ECO slew sizing and whole-partition ECO route; every sign-off check passes but ``record``
+     - +41.6 at global route; +55.9 at sign-off
+     - 0
+     - +11.8 at global route; +7.3 at sign-off
+     - 0 (15 overflow iterations)
+     - 0
+     - 55.2% with agc-1.0
+     - 34,178 synthesized
+   * - agc-r13
+     - ``pipit_agc``
+     - 12
+     - trial around fft-r8b: a held lane for every crossing, straight guides, exponent pins below the table; routed in 8 passes; AGC_R13_STAGE
+     - +0.9 at global route; -3.5 routed; AGC_R13_SETUP
+     - AGC_R13_TNS
+     - +3.6 at global route; -28.7 routed; AGC_R13_HOLD
+     - 0 (6 overflow iterations)
+     - 0 after 8 passes; AGC_R13_DRC
+     - AGC_R13_UTIL
+     - 4,905 hold buffers at the clock tree
 
 The top's utilization counts the partition by its cells and macros. The
 worst top path of agc-2 starts at ``scan_en``, which the flow times from the
