@@ -61,12 +61,25 @@ and FFT width" in `runs/`).
   exponent pins stand below the exponent table. agc-r13 routed to no
   violation in 8 passes (31 minutes), and its far-edge repeaters read
   213.6 ps at most on the routes (release: 380.0 ps, 29 over 320 ps).
-  AGC_R13_RESULT
+  Its ECO stage mended hold (-28.7 ps at scan links between clock
+  branches) with 306 flavour swaps and 15 buffers and routed the whole top
+  again to no violation; two pins stay over the slew limit (405.9 and
+  380.3 ps), the repair buffers before four events-station registers,
+  whose nets were planned at the clock-tree stage in lanes 120 um above
+  their loads and had no far repeater. Every net in a lane now ends at a
+  far repeater on its lane's row; that change has not been run.
+  AGC_R13_SIGNOFF
 - Utilization of fft-r8b with the release's top is 55.2% (pass); with
-  agc-r13 UTIL_R13.
+  agc-r13 also 55.2%.
 - The top's ECO stage keeps 9 ps more hold margin on paths from the input
-  ports, by flavour, for flat timing's earlier mean clock arrival.
-  FLAT_R13
+  ports, by flavour, for flat timing's earlier mean clock arrival. Flat
+  timing on fft-r8b and agc-r13 passes hold (+0.2 ps at FF) and the shift
+  mode, and fails func setup at SS by 3.4 ps at `sym_strobe`: its register
+  is clocked 114 ps before the flat mean arrival that the port budget
+  counts from, and the path carries six hold buffers.
+- Project checks on the trials: SLVT share 26.3% and the bus plan pass;
+  scan shift and four-state simulation of the trials' netlists: SCAN_R13.
+- Continuous integration passed on commit `6efbe9b` of this flow in 1,152 s.
 
 ## Targets and results
 
@@ -177,16 +190,22 @@ Open:
   360.1 ps, two far repeaters whose lanes the global route bent onto M7
   at the grid's M6 pads) and 2 violations at the east edge, and the ECO
   stage's whole-top reroute was stopped at 5 violations after 13 of 25
-  passes. The trials' scripts are in the history only; the committed flow
-  is agc-r8's. Records: "Top
-  clock tree and routing".
-- Utilization 57.6% against 56% within 1 point (one point is 517 um2).
+  passes. Trial agc-r13 then held every crossing on a lane of its own and
+  wrote its guides straight along it: its far repeaters read 213.6 ps at
+  most, and 2 other pins stay over (above, "After release 1.0"). The
+  committed flow is agc-r13's with the far-repeater change that followed
+  it. Records: "Top clock tree and routing".
+- Utilization 57.6% in the release run against 56% within 1 point (one
+  point is 517 um2); 55.2% on the trials of the committed flow, whose
+  partition synthesis folds the twiddle trees' constants.
   Of the top's 3,295 hold buffers (240 um2), 2,115 sit on the 256 sample
   inputs: their `u_detect` registers hang on far leaves of the ungated tree,
   72 ps after the register at the mean arrival (behind a clock gate) at FF,
   and the repair to 14 ps at FF leaves those paths +201 ps at SS on the
   routed database ("Top placement", hold buffers on the sample inputs).
-- Flat timing: hold -1.3 ps at FF in func at `scan_in[4]`. Flat timing
+- Flat timing: on the trials of the committed flow, func setup -3.4 ps at
+  SS at `sym_strobe` (above). In the release run: hold -1.3 ps at FF in
+  func at `scan_in[4]`. Flat timing
   counts the port budgets from the mean clock arrival over both levels'
   registers, which at FF comes 4.2 ps before the top's own, since the
   partition's registers arrive 9 ps before the top's there (the top's tree
