@@ -125,13 +125,7 @@ proc line_up_hold_chains {} {
       lappend chain [[lindex $loads 0] getInst]
     }
     if {![llength $loads]} continue
-    set x_end 0.0
-    set y_end 0.0
-    foreach iterm $loads {
-      lassign [$iterm getAvgXY] found x y
-      set x_end [expr {$x_end + $x / double([llength $loads])}]
-      set y_end [expr {$y_end + $y / double([llength $loads])}]
-    }
+    lassign [iterms_centre $loads] x_end y_end
     lassign $start kind x_start y_start
     set count [llength $chain]
     set index 0
@@ -144,6 +138,18 @@ proc line_up_hold_chains {} {
     incr chains
   }
   puts "line_up_hold_chains: $chains chains"
+}
+
+# mean position of a list of instance pins, in database units
+proc iterms_centre {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x / double([llength $iterms])}]
+    set y [expr {$y + $pin_y / double([llength $iterms])}]
+  }
+  return [list $x $y]
 }
 
 proc is_hold_buffer {inst} {
@@ -331,13 +337,7 @@ proc hang_on_leaves {pins root_net} {
   foreach iterm $pins { dict lappend by_macro [[$iterm getInst] getName] $iterm }
   # the driver is named after its SRAM, without the backslashes of odb's names, which the SPEF reader refuses
   dict for {name iterms} $by_macro {
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      set x [expr {$x + $pin_x / double([llength $iterms])}]
-      set y [expr {$y + $pin_y / double([llength $iterms])}]
-    }
+    lassign [iterms_centre $iterms] x y
     set best ""
     foreach leaf $leaves {
       lassign [$leaf getLocation] lx ly
