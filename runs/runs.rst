@@ -450,13 +450,13 @@ inputs in brackets.
    * - agc-r13
      - ``pipit_agc``
      - 12
-     - trial around fft-r8b: a held lane for every crossing, straight guides, exponent pins below the table; routed in 8 passes; AGC_R13_STAGE
-     - +0.9 at global route; -3.5 routed; AGC_R13_SETUP
-     - AGC_R13_TNS
-     - +3.6 at global route; -28.7 routed; AGC_R13_HOLD
+     - trial around fft-r8b: a held lane for every crossing, straight guides, exponent pins below the table; routed in 8 passes, ECO stage with a whole-top route, GDS; sign-off open on slew at 2 pins (not recorded)
+     - +0.9 at global route; -3.5 routed; +8.0 at sign-off
+     - 0
+     - +3.6 at global route; -28.7 routed; +0.2 at FF, +2.5 at SS at sign-off
      - 0 (6 overflow iterations)
-     - 0 after 8 passes; AGC_R13_DRC
-     - AGC_R13_UTIL
+     - 0 after 8 passes; 0 after the ECO route
+     - 55.2% with fft-r8b
      - 4,905 hold buffers at the clock tree
 
 The top's utilization counts the partition by its cells and macros. The

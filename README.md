@@ -68,7 +68,13 @@ and FFT width" in `runs/`).
   whose nets were planned at the clock-tree stage in lanes 120 um above
   their loads and had no far repeater. Every net in a lane now ends at a
   far repeater on its lane's row; that change has not been run.
-  AGC_R13_SIGNOFF
+  Sign-off of agc-r13 (`signoff run` without `--record`, on the trial
+  checkout): 26 checks passed, electrical open on those 2 pins, and
+  `record` and `levels` failed only because the trials' figures were not
+  recorded (the partition's `record` compares with fft-1.0's). Setup
+  +8.0 ps at SS in func and +736.4 ps in shift, hold +0.2, +11.9 and
+  +2.5 ps at FF, TT and SS, port skew 41.5 ps, clock-pin slew 31.2 ps,
+  drop 1.28%, power 157.8 mW. The hold margin at FF is thin.
 - Utilization of fft-r8b with the release's top is 55.2% (pass); with
   agc-r13 also 55.2%.
 - The top's ECO stage keeps 9 ps more hold margin on paths from the input
@@ -78,7 +84,7 @@ and FFT width" in `runs/`).
   is clocked 114 ps before the flat mean arrival that the port budget
   counts from, and the path carries six hold buffers.
 - Project checks on the trials: SLVT share 26.3% and the bus plan pass;
-  scan shift and four-state simulation of the trials' netlists: SCAN_R13.
+  scan shift and four-state simulation of the trials' netlists: the partition's 8 chains pass; the top's chains and the four-state simulation of both netlists SCANTOP_R13.
 - Continuous integration passed on commit `6efbe9b` of this flow in 1,152 s.
 
 ## Targets and results
