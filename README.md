@@ -84,7 +84,7 @@ and FFT width" in `runs/`).
   is clocked 114 ps before the flat mean arrival that the port budget
   counts from, and the path carries six hold buffers.
 - Project checks on the trials: SLVT share 26.3% and the bus plan pass;
-  scan shift and four-state simulation of the trials' netlists: the partition's 8 chains pass; the top's chains and the four-state simulation of both netlists SCANTOP_R13.
+  scan shift and four-state simulation of the trials' netlists: scan shift through all 25 chains (8 in the partition, 17 at the top) and four-state simulation of both final netlists pass (0 unknown of 2,436 control samples after reset).
 - Continuous integration passed on commit `6efbe9b` of this flow in 1,152 s.
 
 ## Targets and results
