@@ -129,7 +129,7 @@ reach in `doc/verification.rst`. The top's draw at seed 2 catches 24 of 30
 are out of reach too. Coverage at the top is 99.5% of lines and 99.2% of
 branches. Continuous integration (`.ci/run` on a fresh clone with an empty
 HOME) passed on commit `acbca80` in 1,344 s, beside the last hour of the
-release run; later commits change documents only. The open items, each with its figure and cause, are listed in
+release run, and on the flow after it as the section above says. The open items, each with its figure and cause, are listed in
 `signoff/pending`.
 
 ## Status
