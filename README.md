@@ -36,7 +36,8 @@ signed off:
 The release run's figures equal those of runs fft-r7 and agc-r8 in every
 row of `runs/signoff.csv`. The release note is `doc/release.rst`. Commits
 after `d47a7f7` add the `history` test case, stronger ring checks in the
-testbench, and documents; they change no RTL, constraint or flow script.
+testbench and documents, and change the flow as the next section says; no
+RTL or constraint changed.
 
 ## After release 1.0: the committed flow and its trials
 
