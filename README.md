@@ -86,7 +86,7 @@ and FFT width" in `runs/`).
   counts from, and the path carries six hold buffers.
 - Project checks on the trials: SLVT share 26.3% and the bus plan pass;
   scan shift and four-state simulation of the trials' netlists: scan shift through all 25 chains (8 in the partition, 17 at the top) and four-state simulation of both final netlists pass (0 unknown of 2,436 control samples after reset).
-- Continuous integration passed on commit `6efbe9b` of this flow in 1,152 s.
+- Continuous integration passed on commit `6efbe9b` of this flow in 1,152 s, and on `15cdde7` (the last change to a flow script) in 1,022 s; later commits change documents only.
 
 ## Targets and results
 
