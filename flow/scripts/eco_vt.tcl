@@ -24,14 +24,16 @@ proc vt_endpoint {pin} {
   return [list port [get_full_name $pin]]
 }
 
-proc vt_hold_slack {endpoint} {
+proc vt_endpoint_pin {endpoint} {
   lassign $endpoint kind object
   if {$kind eq "iterm"} {
-    set pin [get_pins [get_full_name [sta::find_instance [[$object getInst] getName]]]/[[$object getMTerm] getName]]
-  } else {
-    set pin [get_ports $object]
+    return [get_pins [get_full_name [sta::find_instance [[$object getInst] getName]]]/[[$object getMTerm] getName]]
   }
-  set paths [find_timing_paths -to $pin -path_delay min -group_path_count 1]
+  return [get_ports $object]
+}
+
+proc vt_hold_slack {endpoint} {
+  set paths [find_timing_paths -to [vt_endpoint_pin $endpoint] -path_delay min -group_path_count 1]
   if {![llength $paths]} { return 1e6 }
   return [expr {[[lindex $paths 0] slack] * 1e12}]
 }
