@@ -76,7 +76,7 @@ pipit_agc_eco_SCRIPT = flow/scripts/eco_top.tcl
 # check rounds of a route among held wires found 11, 8, then 2 or 3 markers at held wires up to the sixth, while
 # a whole route of the partition takes about 15 minutes at 8 threads.
 pipit_fft_eco_env = ECO_ROUTE_ALL=1 ECO_ROUTE_PASSES=64
-pipit_agc_eco_INPUTS = flow/scripts/eco_top.tcl flow/scripts/eco_vt.tcl flow/scripts/cts_steps.tcl
+pipit_agc_eco_INPUTS = flow/scripts/eco_top.tcl flow/scripts/eco_vt.tcl flow/scripts/cts_steps.tcl flow/scripts/eco_final_hold.tcl
 
 # GDS
 STD_LEFS = $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)

@@ -95,10 +95,11 @@ proc trim_port_hold_buffers {setup_target hold_floor {rounds 8}} {
   return [list $removed $restored]
 }
 rename ::global_route ::global_route_common
-# Buffers go only where the flavours leave hold below zero, not below the margin: every new cell takes a
-# route among held wires, and on agc-r8 the check rounds after the route of 3 buffers' nets kept finding the
-# same 3 markers (spacing and line ends on M5 between a rerouted net and a clock net) up to the fifth round,
-# where the flavours alone had left hold at +1.2 ps at FF and +5.1 ps at SS.
+# Buffers go where the flavours leave hold below the margin. They once went only below zero, since every new
+# cell took a route among held wires, and on agc-r8 the check rounds after the route of 3 buffers' nets kept
+# finding the same 3 markers. The stage now routes the whole top again, and that route moves every wire a
+# little: on the clean run of commit 7b6d7e1, 14 buffers put in to 0 ps left +0.7 ps at FF on the estimate
+# and -0.1 ps on the new routes, at a scan link whose cells had no slower flavour left.
 #
 # The flavours change before the incremental route opens, since that route takes every net of a changed cell
 # as changed and drops its wires (239 nets on agc-r6 for 57 cells); the buffers come after, so that it routes
@@ -126,7 +127,7 @@ proc ::global_route {args} {
   }
   ::global_route_common {*}$args
   if {$first} {
-    record "hold buffers, extracted timing" [buffer_for_hold 0 $::env(ECO_SETUP_MARGIN)]
+    record "hold buffers, extracted timing" [buffer_for_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)]
     record "worst hold at FF, hold buffers (ps)" [format %.1f [worst_slack -min -corner fast]]
   }
 }
@@ -146,3 +147,12 @@ proc ::repair_timing {args} {
 set ::env(ECO_ROUTE_ALL) 1
 set ::env(ECO_ROUTE_PASSES) 25
 source [file dirname [info script]]/eco.tcl
+
+# hold by flavour on the final routes (eco_final_hold.tcl), in a session of its own, since the extraction above
+# has rewritten the wires of this session's database
+set ::env(ECO_PORT_HOLD_OFFSET) $::port_hold_offset
+if {[catch {exec openroad -exit -no_init -threads $::env(NUM_CORES) [file dirname [info script]]/eco_final_hold.tcl \
+               >& $build/eco_final_hold.log}]} {
+  file delete $build/eco.odb
+  error "eco: the last hold step failed, see $build/eco_final_hold.log"
+}
