@@ -183,3 +183,150 @@ trees, the change that followed (hierarchical optimization in synthesis)
 and the runs that tested it are in "Size and FFT width" and "Partition
 routing", run fft-r8b. No level of this run reached a database after
 placement, so it has no figures in the run table.
+
+Clean run of commit 7b6d7e1 (fft-1.1 and agc-1.1)
+-------------------------------------------------
+
+One ``make signoff NUM_CORES=8`` ran in a fresh clone of commit ``7b6d7e1``
+(the committed flow after release 1.0: hierarchical optimization in the
+partition's synthesis, a held and guided lane for every crossing with a far
+repeater on each, the top's ECO stage with slew sizing, a whole-top route
+and the trim of surplus hold buffers on input-port paths), with an empty
+HOME and an empty build folder, from 22:09:03 UTC on 2026-12-27 to 02:03:06
+UTC on 2026-12-28 (3 hours 54 minutes). Its level runs are fft-1.1 and
+agc-1.1 in the run table. Make ended with status 2 (the top's sign-off and
+flat timing failed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (end, minutes from the start)
+     - ``pipit_fft``
+     - ``pipit_agc``
+   * - synthesis
+     - 1
+     - 38
+   * - placement, scan stitching
+     - 7, 8
+     - 48, 48
+   * - clock tree
+     - 12
+     - 53
+   * - global route
+     - 16
+     - 57
+   * - detailed route
+     - 24
+     - 96
+   * - ECO stage
+     - 34
+     - 152
+   * - final and GDS
+     - 35
+     - 154
+   * - hand-off views
+     - 158
+     - 163
+   * - sign-off
+     - 187 (24 minutes)
+     - 221 (34 minutes)
+
+The partition's final DEF is the same file as trial fft-r8b's, byte for
+byte. The top's global route needed 7 overflow iterations (setup -0.0 ps,
+hold -10.1 ps on its estimate), and its detailed route reached no
+violation in 7 passes (13,914, 2,156, 1,408, 88, 16, 16, 0). On the routes'
+extracted parasitics no pin was over the slew limit (agc-r13: 2): the far
+repeater on every lane net mended the events inputs. The ECO stage moved
+189 cells to a slower flavour (3 more on input-port paths; no input-port
+path was under the 20 ps setup target, so no hold buffer was taken out),
+put in 14 hold buffers and routed the whole top again to no violation in
+8 passes. Its figures after the route: setup +13.3 ps at SS, hold -0.1 ps
+at FF.
+
+.. code-block:: text
+
+   SIGNOFF PASS pipit_fft: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF FAIL pipit_agc (not signed off): 26 passed; failed: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   FAIL  electrical   13 of 14 items passed, 89 s
+         fail pending/*: nothing fails under the pending row pipit_agc:electrical: remove the row
+   FAIL  slack        34 of 36 items passed, 90 s
+         fail hold/func/FF: -8.5e-05 ns (at least 0), u_ring/shadow[222]$_SDFFE_PP1P_/QN to u_ring/commit_pending$_SDFFE_PP0P_/SI; 1 of 12628 endpoints miss, by 8.5e-05 ns in all
+         fail hold/shift/FF: -8.5e-05 ns (at least 0), u_ring/shadow[222]$_SDFFE_PP1P_/QN to u_ring/commit_pending$_SDFFE_PP0P_/SI; 1 of 12630 endpoints miss, by 8.5e-05 ns in all
+
+The top's electrical rules passed; the check failed only because the
+pending list still held their row, which the commit after this run
+removes. The one hold miss, 0.085 ps at FF at a scan link in the ring, is
+the ECO stage's: its hold buffers went in to 0 ps on estimated nets, and
+the whole-top route after them left this link at -0.1 ps, on cells (an
+RVT register and an RVT hold buffer) with no slower flavour left. The fix
+and its trial are in "Top clock tree and routing", trial agc-r14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``pipit_fft`` (fft-1.1)
+     - ``pipit_agc`` (agc-1.1)
+   * - worst setup at SS, ``func`` and ``shift`` (ps)
+     - +55.9, +5,689.4
+     - +13.3, +737.7
+   * - worst hold at FF, TT and SS (ps)
+     - +7.3, +13.8, +14.8
+     - -0.1 (-0.085), +8.4, +4.3
+   * - clock-pin slew at TT, port-register skew (ps)
+     - 39.5, 23.3
+     - 34.0, 45.7
+   * - static IR drop, worst rail
+     - 0.44%
+     - 1.28%
+   * - routing violations, DRC markers beyond a stock block
+     - 0, 0
+     - 0, 0
+   * - mutants caught, all and control logic
+     - 29 of 30, 16 of 20
+     - 27 of 30, 18 of 20
+   * - line and branch coverage
+     - 99.5%, 99.5%
+     - 99.5%, 99.2%
+   * - power at TT (mW)
+     - 88.2
+     - 157.8
+   * - synthesized cells, placed cells, wire length
+     - 34,178, 42,087, 254,958 um
+     - 36,581, 47,837, 430,521 um
+
+``--record`` wrote these figures to ``runs/signoff.csv``, which the commit
+after the run carries. ``gatesim`` passed 24 of 24 items at each level (all
+twelve runs on each final netlist from four starts). The ``lock`` check had
+nothing to compare beside the clean clone, as in release run 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Project check
+     - Result
+   * - scan shift
+     - pass: 8 partition and 17 top chains
+   * - four-state, RTL and both netlists
+     - pass: 0 unknown of 2,436 control samples after reset
+   * - SLVT share
+     - pass: 26.3% of 89,924 cells (partition 28.5%, top 24.3%)
+   * - utilization
+     - pass: 55.3% of the 51,685 um2 core (28,563 um2), target 56% within 1 point
+   * - flat timing
+     - fail: hold -0.1 ps at FF in both modes at the same scan link
+       (``u_ring/commit_pending`` SI); setup passes, +13.3 ps at SS in
+       ``func`` and +737.7 ps in ``shift``
+   * - bus plan
+     - pass: stations and every bus on the routes
+
+``make handoff`` built both levels' views (minutes 154 to 163). The model's
+comparison with the netlist at SS timed 190 checks on the partition
+(largest difference +25.2 ps at ``scan_in[1]`` hold) and 1,416 on the top
+(+397.0 ps at ``rst_n`` setup).
+
+.. image:: ../doc/images/pipit_agc_1_1_routed.png
+
+The routed top agc-1.1, drawn by ``flow/scripts/picture.py`` from its final
+DEF at 600 x 300 pixels (the fill hides the wires). The partition's picture
+is fft-r8b's, whose DEF it equals.

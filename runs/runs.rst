@@ -458,6 +458,39 @@ inputs in brackets.
      - 0 after 8 passes; 0 after the ECO route
      - 55.2% with fft-r8b
      - 4,905 hold buffers at the clock tree
+   * - fft-1.1
+     - ``pipit_fft``
+     - 12
+     - clean ``make signoff`` of commit ``7b6d7e1``, to GDS and hand-off views; final DEF equal to fft-r8b's; SIGNOFF PASS
+     - +41.6 at global route; +55.9 at sign-off
+     - 0
+     - +11.8 at global route; +7.3 at sign-off
+     - 0 (15 overflow iterations)
+     - 0 after 6 passes
+     - 55.3% with agc-1.1
+     - 34,178 synthesized; 42,087 placed at sign-off
+   * - agc-1.1
+     - ``pipit_agc``
+     - 12
+     - clean run around fft-1.1: far repeater on every lane net, routed in 7 passes, ECO stage (189 flavours, 14 hold buffers, whole-top route in 8 passes), GDS, hand-off views; SIGNOFF FAIL on hold at FF by 0.085 ps at one scan link and a stale pending row
+     - -0.0 at global route; -2.2 routed; +13.3 at sign-off
+     - 0
+     - -10.1 at global route; -22.3 routed; -0.085 at FF, +4.3 at SS at sign-off
+     - 0 (7 overflow iterations)
+     - 0 after 7 passes; 0 after the ECO route
+     - 55.3% with fft-1.1
+     - 36,581 synthesized; 47,837 placed at sign-off
+   * - agc-r14
+     - ``pipit_agc``
+     - 12
+     - trial of commit ``5c33c7f`` on agc-1.1's routed database: ECO stage again (113 flavours with clock drivers left alone, 25 hold buffers to 5 ps, whole-top route in 9 passes, a last flavour step on the final routes), GDS; sign-off without ``--record``
+     - +14.0 after the ECO stage
+     - 0
+     - +3.5 after the ECO route, +4.4 after the last flavour step
+     - not run (agc-1.1's routes)
+     - 0 after the ECO route
+     - not read
+     - 25 hold buffers in the ECO stage
 
 The top's utilization counts the partition by its cells and macros. The
 worst top path of agc-2 starts at ``scan_en``, which the flow times from the

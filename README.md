@@ -11,11 +11,12 @@ compressor. It is built in SystemVerilog for ASAP7 at 1.0625 GHz, as a top
 (`pipit_agc`) around a hardened FFT partition (`pipit_fft`), with 22 SRAM
 macros.
 
-![routed top](doc/images/pipit_agc_routed.png)
+![routed top](doc/images/pipit_agc_1_1_routed.png)
 
-The routed top of the release run (west band, FFT partition, east band with
-the accumulator, history and exponent macros), drawn from its final DEF by
-`flow/scripts/picture.py` at 600 x 300 pixels.
+The routed top of clean run agc-1.1 (west band, FFT partition, east band
+with the accumulator, history and exponent macros), drawn from its final
+DEF by `flow/scripts/picture.py` at 600 x 300 pixels (the fill hides the
+wires).
 
 ## Release 1.0
 
@@ -39,98 +40,114 @@ after `d47a7f7` add the `history` test case, stronger ring checks in the
 testbench and documents, and change the flow as the next section says; no
 RTL or constraint changed.
 
-## After release 1.0: the committed flow and its trials
+## Clean run of commit 7b6d7e1 (fft-1.1 and agc-1.1)
 
-The flow committed after the release changes both levels. It has not yet
-been run as one `make signoff` from a clean checkout; its figures come from
-trial runs in a second checkout, partition fft-r8b and top agc-r13 around
-it (records "Partition routing", "Top clock tree and routing" and "Size
-and FFT width" in `runs/`).
+One `make signoff NUM_CORES=8` of commit `7b6d7e1` ran in a fresh clone
+with an empty HOME and an empty build folder, 22:09 UTC on 2026-12-27 to
+02:03 UTC on 2026-12-28 (record "Clean run of commit 7b6d7e1" in
+`runs/release.rst`). The design is not signed off:
 
-- Partition: synthesis pushes the constant bits of the Booth rows into the
-  twiddle multipliers' compressor trees (`SYNTH_OPT_HIER`), where fft-1.0
-  had tied 4,872 pins with cells of their own: 34,178 cells against
-  40,034, 5,502 um2 of standard cells against 6,750. fft-r8b routed to no
-  violation in 6 passes and passes every sign-off check but `record`, which
-  compares its figures with fft-1.0's as recorded (setup +55.9 ps, hold
-  +7.3 ps at FF, port skew 23.3 ps, drop 0.44%). The ECO stage gives the
-  driver of a pin over its slew limit on the extracted parasitics a
-  stronger cell, and routes the whole partition again when a net changes.
-- Top: every net across the partition crosses in a lane of its own, its
-  planned driver and far repeater held on the lane's row, and the global
-  route's guides of those nets are written straight along the lanes. The
-  exponent pins stand below the exponent table. agc-r13 routed to no
-  violation in 8 passes (31 minutes), and its far-edge repeaters read
-  213.6 ps at most on the routes (release: 380.0 ps, 29 over 320 ps).
-  Its ECO stage mended hold (-28.7 ps at scan links between clock
-  branches) with 306 flavour swaps and 15 buffers and routed the whole top
-  again to no violation; two pins stay over the slew limit (405.9 and
-  380.3 ps), the repair buffers before four events-station registers,
-  whose nets were planned at the clock-tree stage in lanes 120 um above
-  their loads and had no far repeater. Every net in a lane now ends at a
-  far repeater on its lane's row; that change has not been run.
-  Sign-off of agc-r13 (`signoff run` without `--record`, on the trial
-  checkout): 26 checks passed, electrical open on those 2 pins, and
-  `record` and `levels` failed only because the trials' figures were not
-  recorded (the partition's `record` compares with fft-1.0's). Setup
-  +8.0 ps at SS in func and +736.4 ps in shift, hold +0.2, +11.9 and
-  +2.5 ps at FF, TT and SS, port skew 41.5 ps, clock-pin slew 31.2 ps,
-  drop 1.28%, power 157.8 mW. The hold margin at FF is thin.
-- Utilization of fft-r8b with the release's top is 55.2% (pass); with
-  agc-r13 also 55.2%.
-- The top's ECO stage keeps 9 ps more hold margin on paths from the input
-  ports, by flavour, for flat timing's earlier mean clock arrival. Flat
-  timing on fft-r8b and agc-r13 passes hold (+0.2 ps at FF) and the shift
-  mode, and fails func setup at SS by 3.4 ps at `sym_strobe`: its register
-  is clocked 114 ps before the flat mean arrival that the port budget
-  counts from, and the path carries six hold buffers.
-- Project checks on the trials: SLVT share 26.3% and the bus plan pass;
-  scan shift and four-state simulation of the trials' netlists: scan shift through all 25 chains (8 in the partition, 17 at the top) and four-state simulation of both final netlists pass (0 unknown of 2,436 control samples after reset).
-- Continuous integration passed on commit `6efbe9b` of this flow in 1,152 s, and on `15cdde7` (the last change to a flow script) in 1,022 s; later commits change documents only.
+- `pipit_fft` (fft-1.1): SIGNOFF PASS, 26 checks passed. Its final DEF is
+  trial fft-r8b's, byte for byte.
+- `pipit_agc` (agc-1.1): SIGNOFF FAIL. `slack` failed on hold at FF by
+  0.085 ps at one scan link in the ring (`u_ring/shadow[222]` to
+  `u_ring/commit_pending` SI), in both modes. `electrical` failed only on
+  its stale pending row: no pin was over a limit. The other 26 checks
+  passed.
+- Project checks: scan shift through all 25 chains, four-state simulation
+  of the RTL and both netlists, SLVT share (26.3%), utilization (55.3%) and
+  the bus plan pass. Flat timing fails on the same hold miss (-0.1 ps at
+  FF); its setup passes (+13.3 ps at SS).
+- Hand-off views of both levels were built in the run.
+- `--record` wrote the run's figures to `runs/signoff.csv`.
+
+The hold miss is the top ECO stage's. It put its hold buffers in to 0 ps
+on nets estimated from placement. The whole-top route that follows moved
+that link from +0.7 to -0.1 ps, and its cells had no slower flavour left.
+
+## The committed flow after the clean run (trial agc-r14)
+
+Commit `5c33c7f` changes the top's ECO stage only:
+
+- hold buffers go in to the stage's 5 ps hold margin;
+- a last session swaps flavours on the parasitics of the final routes,
+  which moves no wire;
+- the flavour steps leave alone every cell that drives a clock. A clock
+  gate that became slower delayed every register behind it, and in the
+  clean run the second flavour round took hold at FF from -15.8 to
+  -21.0 ps.
+
+Trial agc-r14 ran that ECO stage and everything after it on agc-1.1's
+routed database, in a second checkout. Stages up to the routes were
+content-equal, and the make chain skipped them. Record "Trial agc-r14" in
+`runs/top_route.rst`.
+
+- ECO stage: 113 flavour swaps (-22.3 to -13.4 ps at FF) and 25 hold
+  buffers. The whole-top route reached 0 violations in 9 passes. Then
+  setup was +14.0 ps at SS and hold +3.5 ps at FF, and the last flavour
+  step took hold to +4.4 ps.
+- Sign-off without `--record`, on the trial checkout: SIGNOFF PASS,
+  29 checks passed, with `record` comparing the trial's figures against the
+  clean run's and `levels` reading fft-1.1's report. Setup +14.0 ps at SS
+  in func and +737.8 ps in shift; hold +4.4, +9.6 and +5.5 ps at FF, TT
+  and SS; port skew 42.3 ps; clock-pin slew 34.1 ps; drop 1.28%; power
+  157.8 mW. This is a trial on a copy of the clean run's routed database,
+  not a clean run.
+- Project checks on fft-1.1 with agc-r14, all pass: flat timing (setup
+  +14.0 ps at SS, hold +4.4 ps at FF in both modes), scan shift through all
+  25 chains, four-state on the RTL and both netlists, SLVT share,
+  utilization and the bus plan.
+
+A clean `make signoff` of the head has not been run. It takes about four
+hours, which did not fit before this session's landing.
 
 ## Targets and results
 
-Every figure is from the release run (fft-1.0 and agc-1.0, commit `d47a7f7`)
-unless the row names another run.
+Every figure is from the clean run of commit `7b6d7e1` (fft-1.1 and
+agc-1.1) unless the row names another run. Trial agc-r14 is the head's ECO
+stage on agc-1.1's routes, signed off without `--record`.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | partition +55.3 ps; top +12.1 ps in func, +668.5 ps in shift | met |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | partition +55.9 ps; top +13.3 ps in func, +737.7 ps in shift (agc-r14: +14.0 ps in func) | met |
 | Ring clock | 10 ns | met in both modes with the core clock's figures | met |
-| Hold at FF, TT and SS | 0 ps | partition +5.7, +19.6, +33.1 ps; top +3.4, +10.5, +5.1 ps | met |
+| Hold at FF, TT and SS | 0 ps | partition +7.3, +13.8, +14.8 ps; top -0.085, +8.4, +4.3 ps (agc-r14: +4.4, +9.6, +5.5 ps) | open at the top in the clean run; met on agc-r14 |
 | Gain command after its beat | 5 cycles | 5 (workload, RTL and both final netlists) | met |
 | Beat in to beat out | 14 cycles | 10 (workload, RTL and both final netlists) | met |
 | Exponent table after the symbol's last sample | 12,000 cycles | 9,464 (workload, RTL and both final netlists) | met |
 | Throughput | 122.88 Msps | 122.88 (workload) | met |
-| Outline, 2:1 at 56% utilization | 56% within 1 point, die at most 52,812.5 um2 | 325 x 162.5 um (52,812.5 um2); 57.6% of the core | open: 0.6 points over |
+| Outline, 2:1 at 56% utilization | 56% within 1 point, die at most 52,812.5 um2 | 325 x 162.5 um (52,812.5 um2); 55.3% of the core | met (own check) |
 | Signals on M1 to M7, M8 and M9 for power | | no routing violation at either level | met |
-| Static IR drop per rail | 3% (2% top, 1% partition) | partition 0.44% VDD, 0.36% VSS (run fft-r5; the grid is unchanged since); top 1.07% VDD, 1.46% VSS | met |
-| Signal slew | 320 ps | partition met; top 380 ps at SS on 29 pins, the far-edge repeaters of the output bus | open at the top |
-| Clock-pin slew at TT | 60 ps | partition 31.3 ps; top 33.7 ps | met |
-| Port-register skew | 47.1 ps | partition 35.7 ps; top 39.6 ps | met |
-| SLVT share of cells | 35% | 28.9% of both levels (partition 32.9%, top 24.5%) | met (own check) |
+| Static IR drop per rail | 3% (2% top, 1% partition) | worst rail: partition 0.44%, top 1.28% | met |
+| Signal slew | 320 ps | no pin over the limit at either level (release run: 29 pins at the top, up to 380 ps) | met |
+| Clock-pin slew at TT | 60 ps | partition 39.5 ps; top 34.0 ps | met |
+| Port-register skew | 47.1 ps | partition 23.3 ps; top 45.7 ps | met |
+| SLVT share of cells | 35% | 26.3% of both levels (partition 28.5%, top 24.3%) | met (own check) |
 | Bus plan and its check | pass | stations and all buses pass on the routes | met (own check) |
-| Flat timing across the hierarchy | pass | both levels' parasitics joined at the partition's pins: setup +12.1 ps at SS in func, +668.5 ps in shift; hold +4.0 ps at FF in shift; hold -1.3 ps at FF in func at `scan_in[4]` | open (own check) |
-| Hand-off views | built | both levels in the release run: GDS, LEF, Liberty of each mode at SS, TT and FF, SDC of each mode, netlist, SPEF (one extraction corner serves all three) and the model against the netlist at SS (largest difference +388.8 ps at `rst_n` setup on the top, +28.2 ps on the partition) | met |
-| SIGNOFF PASS at every level | | partition PASS; top OPEN on slew | open at the top |
+| Flat timing across the hierarchy | pass | both levels' parasitics joined at the partition's pins: setup +13.3 ps at SS in func, +737.7 ps in shift; hold -0.1 ps at FF in both modes at the top's hold miss (agc-r14: setup +14.0 ps, hold +4.4 ps, pass) | open in the clean run (own check) |
+| Hand-off views | built | both levels in the clean run: GDS, LEF, Liberty of each mode at SS, TT and FF, SDC of each mode, netlist, SPEF (one extraction corner serves all three) and the model against the netlist at SS (largest difference +397.0 ps at `rst_n` setup on the top, +25.2 ps on the partition) | met |
+| SIGNOFF PASS at every level | | partition PASS; top FAIL on hold by 0.085 ps and a stale pending row (agc-r14: SIGNOFF PASS) | open at the top |
 
-![routed partition](doc/images/pipit_fft_routed.png)
+![routed partition](doc/images/pipit_fft_r8b_routed.png)
 
-The routed partition fft-r5 (the SRAM banks of stages 1 to 3 in the north
-half, the two-port column at the east edge, stage 4's SRAM in the south),
-drawn by `flow/scripts/picture.py` at 600 x 300 pixels.
+The routed partition fft-1.1, whose final DEF is trial fft-r8b's (the SRAM
+banks of stages 1 to 3 in the north half, the two-port column at the east
+edge, stage 4's SRAM in the south), drawn by `flow/scripts/picture.py` at
+600 x 300 pixels (the fill hides the wires).
 
-The testbench passes all twelve runs on the RTL and, in the release run, on
-the final netlists of both levels from four starts each. `r5_overrun` also
-drives exponents past the clamp at 15. Mutants caught in the release draw:
-27 of 30 over all modules and 18 of 20 in control logic at the top, 29 of 30
-and 16 of 20 in the partition; every survivor is of a kind listed as out of
-reach in `doc/verification.rst`. The top's draw at seed 2 catches 24 of 30
-(bar 26) after the `history` case took one survivor, and its six survivors
-are out of reach too. Coverage at the top is 99.5% of lines and 99.2% of
-branches. Continuous integration (`.ci/run` on a fresh clone with an empty
-HOME) passed on commit `acbca80` in 1,344 s, beside the last hour of the
-release run, and on the flow after it as the section above says. The open items, each with its figure and cause, are listed in
+The testbench passes all twelve runs on the RTL and, in the release run
+and in the clean run of `7b6d7e1`, on the final netlists of both levels
+from four starts each. `r5_overrun` also drives exponents past the clamp
+at 15. Mutants caught in the release draw, and again in the clean run's:
+27 of 30 over all modules and 18 of 20 in control logic at the top, 29 of
+30 and 16 of 20 in the partition; every survivor is of a kind listed as
+out of reach in `doc/verification.rst`. The top's draw at seed 2 catches
+24 of 30 (bar 26) after the `history` case took one survivor, and its six
+survivors are out of reach too. Coverage at the top is 99.5% of lines and
+99.2% of branches. Continuous integration (`.ci/run` on a fresh clone with
+an empty HOME) passed on commit `acbca80` in 1,344 s, beside the last hour
+of the release run, on `6efbe9b` in 1,152 s and on `15cdde7` in 1,022 s.
+CI_LINE The open items, each with its figure and cause, are listed in
 `signoff/pending`.
 
 ## Status
@@ -147,102 +164,66 @@ RTL freeze is declared at commit `0e90bc1` with the outline of
 325 x 162.5 um (52,812.5 um2 of die, 51,685 um2 of core). Later RTL changes
 need a reason from a report, a review or a failing test.
 
-The partition passes sign-off (fft-r7, and again as fft-1.0 in the release
-run). Its clock stage clocks each SRAM
-ahead of the registers that write it and repairs scan links within a leaf
-to 10 ps.
+The partition passes sign-off in the release run (fft-1.0) and in the clean
+run of commit `7b6d7e1` (fft-1.1, after its synthesis began to fold the
+twiddle trees' constants). Its clock stage clocks each SRAM ahead of the
+registers that write it and repairs scan links within a leaf to 10 ps.
 
-The top agc-r8 plans each net across the partition: a `BUFx16f` beside its
-driver or at the partition's edge and a `BUFx6f` repeater at the far edge,
-kept out of every repair of the design rules, which had strung the 350
-crossing nets into chains of four to seven repeaters piled at the edges
-(2,635 long-wire buffers in agc-r7, 583 now). With that, detailed routing
-reached no violation after 11 passes (52 minutes), where agc-r6 left 11
-after 25; the release run's route of the same placement took 17 passes
-(63 minutes) and also reached none. The ECO stage of the top mends hold on the extracted parasitics
-by threshold flavour, which moves no cell and no wire (50 cells), and
-buffers only what is still below zero (none on agc-r8), so it routed
-nothing again. Records: "Top placement", "Top clock tree and routing" and the run table in
-`runs/`.
+The top plans each net across the partition: a driver and a far-edge
+repeater held on a lane (placement row) of its own, clear of the grid's M6
+pads, with its global-route guides written straight along the lane. With
+that, agc-1.1 routed to no violation in 7 passes, and no pin is over the
+slew limit; the release run had 29 pins up to 380 ps on the output bus's
+far repeaters. The attempts before the lanes (a spacing rule, an ECO
+reroute, lanes without hold or guides) are in "Top clock tree and
+routing". The top's ECO stage works on the extracted parasitics:
+- hold is mended by threshold flavour, which moves no cell and no wire,
+  and then by buffers;
+- on input-port paths short of setup, it takes out the hold buffers that
+  the clock-tree stage put in on placement estimates and that the routed
+  tree no longer needs;
+- it then routes the whole top again.
 
 Open:
 
-- Slew on 29 pins at SS (380 ps against 320 ps): the far-edge repeaters of
-  the output bus, whose M6 wires run side by side at the minimum spacing
-  (3.2 to 3.7 kOhm, 52 of 60 fF coupling). Tried and stopped: a spacing rule
-  for all 385 crossing nets (agc-r9); an ECO route of the 66 nets over
-  250 ps with the rule among held wires (agc-r8e: 1,977 violations after
-  its first 20-minute pass); the rule for the output bus alone with M6
-  unreduced (agc-r10a, agc-r10b: dropped on 25 nets after 50 overflow
-  iterations, since the bus's 257 nets at two tracks each do not fit the
-  station's 34.6 um height). Each reduction of M6 in the global route had
-  wrapped 334 blocked M6 edges to 65,531 tracks (GRT-0113) in every top
-  route up to agc-r8. Trial agc-r11 put the output bus's planned drivers
-  and repeaters in lanes one row apart at the partition's edges (69 um of
-  height) with M6 unreduced: on its routes no far repeater was over the
-  limit (worst 309.1 ps; one other pin at 328.6 ps), but detailed routing
-  left 2 violations at the pins, setup was -24.4 ps at SS on an
-  over-buffered sample input, and the ECO stage's route of `ring_clk` ended
-  with 13 violations, so the stage stopped. Trial agc-r11b took the same
-  routes through the ECO stage with clock nets kept out of its reroute:
-  setup +5.3 ps at SS, hold +4.8 ps at FF and one slew miss (an events
-  station input, 328.6 ps) on its extracted parasitics, 2 routing
-  violations left, and the route of its first check round ended with 18
-  violations, so the stage stopped with no database. Trial agc-r12 (around
-  the release run's partition) mended agc-r11b's faults at their causes:
-  pins two tracks apart (`ring_clk` and `ring_rst_n` 6.9 um apart), a
-  planned driver level with its far loads (the events input at 175.9 ps),
-  and hold chains lined up from driver to loads (the sample inputs at
-  +99.1 ps of setup). Its routes had 5 pins over the limit (worst
-  360.1 ps, two far repeaters whose lanes the global route bent onto M7
-  at the grid's M6 pads) and 2 violations at the east edge, and the ECO
-  stage's whole-top reroute was stopped at 5 violations after 13 of 25
-  passes. Trial agc-r13 then held every crossing on a lane of its own and
-  wrote its guides straight along it: its far repeaters read 213.6 ps at
-  most, and 2 other pins stay over (above, "After release 1.0"). The
-  committed flow is agc-r13's with the far-repeater change that followed
-  it. Records: "Top clock tree and routing".
-- Utilization 57.6% in the release run against 56% within 1 point (one
-  point is 517 um2); 55.2% on the trials of the committed flow, whose
-  partition synthesis folds the twiddle trees' constants.
-  Of the top's 3,295 hold buffers (240 um2), 2,115 sit on the 256 sample
-  inputs: their `u_detect` registers hang on far leaves of the ungated tree,
-  72 ps after the register at the mean arrival (behind a clock gate) at FF,
-  and the repair to 14 ps at FF leaves those paths +201 ps at SS on the
-  routed database ("Top placement", hold buffers on the sample inputs).
-- Flat timing: on the trials of the committed flow, func setup -3.4 ps at
-  SS at `sym_strobe` (above). In the release run: hold -1.3 ps at FF in
-  func at `scan_in[4]`. Flat timing
-  counts the port budgets from the mean clock arrival over both levels'
-  registers, which at FF comes 4.2 ps before the top's own, since the
-  partition's registers arrive 9 ps before the top's there (the top's tree
-  is balanced to the partition's at SS). The -15.0 ps inside the partition
-  that the check reported before came from the nets across the partition's
-  pins, which kept only the top's piece of their parasitics: the partition's
-  clock net lost its inner 25 ps. The check now joins both pieces
-  (`scripts/stitch_spef.py`) and fails on any net that misses a load.
-- The ECO stage's route among held wires: with 3 hold buffers on agc-r8
-  its check rounds found 14, 12, 3, 3 markers (M5 spacing and line ends
-  between a rerouted net and a clock net) and did not converge, which is
-  why it now buffers only below zero.
+- Hold at FF at the top, and flat timing with it: -0.085 ps at one scan
+  link in the clean run of `7b6d7e1`. Commit `5c33c7f` mends it at its
+  cause (hold buffers to the 5 ps margin, a last flavour step on the final
+  routes, clock drivers left out of the flavour steps), and trial agc-r14
+  passes sign-off timing and flat timing with it (+4.4 ps at FF). The
+  item stays open in `signoff/pending` (flat timing) until a clean
+  `make signoff` of the head shows it.
+- The clock-tree stage's hold repair runs on placement estimates of the
+  clock tree and puts in 4,906 hold buffers at the top (agc-1.1). On the
+  routes some of them are surplus: on agc-r13 six sat between `sym_strobe`
+  and its register, with +73.2 ps of hold at FF and -3.5 ps of setup. The
+  ECO stage takes such buffers out only on input-port paths short of
+  setup; the rest stay.
 
-Weaknesses found and not yet fixed: the final stage's own timing report
-reads the SPEF for one corner only, so its hold figure (-6.5 ps on
-agc-r8) is not sign-off's (+3.4 ps); sign-off reads each corner. The
-flavour step takes the launching and capturing cells and clock gates on a
-failing path (two clock gates went to RVT on agc-r8), and its setup floor
-let the worst setup fall from +28.4 to +12.1 ps. In fft-r5 a clock gate's
-pin reads 117 ps and a clock buffer's input 245 ps at TT, which sign-off's
-clock-pin figure, taken at the registers, does not show. No case reaches
-exponent values of 32 or more before the clamp. The hand-off timing model
-reads up to 41 ps optimistic on the top's input setup and hold against its
-netlist, because the 5% derates act on the netlist's clock and data paths
-and not on the model's check arcs (`doc/integration.rst`). The crossing-net list is
-written twice, in `flow/scripts/crossings.tcl` and in the partition's
-shared ECO stage, since a change of that stage rebuilds the partition.
-The testbench's own weaknesses (history bits below bit 6 that no case
-shows, meetings of requests that no run reaches in the exact cycle) are
-listed in `doc/verification.rst`.
+Weaknesses found and not yet fixed:
+- The final stage's own timing report reads the SPEF for one corner only,
+  so its hold figure (-6.5 ps on agc-r8) is not sign-off's (+3.4 ps);
+  sign-off reads each corner.
+- The flavour step's setup floor let the worst setup fall from +28.4 to
+  +12.1 ps on agc-r8.
+- The ECO stage's offsets for the flat mean clock arrival are fixed
+  numbers, each read on one run: 9 ps of hold from the input ports
+  (agc-1.0) and 15 ps of setup (agc-r13: 10.1 ps). The stage does not
+  derive them.
+- In fft-r5 a clock gate's pin reads 117 ps and a clock buffer's input
+  245 ps at TT, which sign-off's clock-pin figure, taken at the registers,
+  does not show.
+- No case reaches exponent values of 32 or more before the clamp.
+- The hand-off timing model reads up to 41 ps optimistic on the top's
+  input setup and hold against its netlist. The 5% derates act on the
+  netlist's clock and data paths and not on the model's check arcs
+  (`doc/integration.rst`).
+- The crossing-net list is written twice, in `flow/scripts/crossings.tcl`
+  and in the partition's shared ECO stage, since a change of that stage
+  rebuilds the partition.
+- The testbench's own weaknesses (history bits below bit 6 that no case
+  shows, meetings of requests that no run reaches in the exact cycle) are
+  listed in `doc/verification.rst`.
 
 ## Use
 
