@@ -34,10 +34,10 @@ signed off:
   SLVT share and the bus plan pass. Utilization and flat timing fail.
 - Hand-off views of both levels were built in the run (`make handoff`).
 
-The release run's figures equal those of runs fft-r7 and agc-r8 in every
-row of `runs/signoff.csv`. The release note is `doc/release.rst`. Commits
+The release run's figures equalled those of runs fft-r7 and agc-r8 in
+every row of `runs/signoff.csv`, which now holds the clean run's below. The release note is `doc/release.rst`. Commits
 after `d47a7f7` add the `history` test case, stronger ring checks in the
-testbench and documents, and change the flow as the next section says; no
+testbench and documents, and change the flow as the next sections say; no
 RTL or constraint changed.
 
 ## Clean run of commit 7b6d7e1 (fft-1.1 and agc-1.1)
@@ -61,6 +61,24 @@ with an empty HOME and an empty build folder, 22:09 UTC on 2026-12-27 to
 - Hand-off views of both levels were built in the run.
 - `--record` wrote the run's figures to `runs/signoff.csv`.
 
+What the flow changed after release 1.0, each at its cause (records "Size
+and FFT width", "Partition routing" and "Top clock tree and routing" in
+`runs/`):
+
+- partition synthesis folds the constant bits of the Booth rows into the
+  twiddle multipliers' compressor trees (`SYNTH_OPT_HIER`): 34,178 cells
+  against 40,034, and 5,502 um2 of standard cells against 6,750;
+- every net across the partition crosses in a lane of its own, with its
+  driver and far repeater held on the lane's row and its global-route
+  guides written straight along it. The exponent pins stand below the
+  exponent table;
+- the ECO stage of both levels gives a stronger cell to the driver of a pin
+  over its slew limit on the extracted parasitics, and routes the level
+  again whole when a net changes;
+- the top's ECO stage keeps 9 ps more hold margin from the input ports. It
+  also takes surplus hold buffers out of input-port paths that are short
+  of setup.
+
 The hold miss is the top ECO stage's. It put its hold buffers in to 0 ps
 on nets estimated from placement. The whole-top route that follows moved
 that link from +0.7 to -0.1 ps, and its cells had no slower flavour left.
@@ -79,7 +97,8 @@ Commit `5c33c7f` changes the top's ECO stage only:
 
 Trial agc-r14 ran that ECO stage and everything after it on agc-1.1's
 routed database, in a second checkout. Stages up to the routes were
-content-equal, and the make chain skipped them. Record "Trial agc-r14" in
+content-equal, and the make chain skipped them. Record "Hold after the
+whole-top ECO route" in
 `runs/top_route.rst`.
 
 - ECO stage: 113 flavour swaps (-22.3 to -13.4 ps at FF) and 25 hold
@@ -98,8 +117,8 @@ content-equal, and the make chain skipped them. Record "Trial agc-r14" in
   25 chains, four-state on the RTL and both netlists, SLVT share,
   utilization and the bus plan.
 
-A clean `make signoff` of the head has not been run. It takes about four
-hours, which did not fit before this session's landing.
+A clean `make signoff` of the head (about four hours) has not been run
+yet; it is the next step.
 
 ## Targets and results
 
@@ -147,7 +166,7 @@ survivors are out of reach too. Coverage at the top is 99.5% of lines and
 99.2% of branches. Continuous integration (`.ci/run` on a fresh clone with
 an empty HOME) passed on commit `acbca80` in 1,344 s, beside the last hour
 of the release run, on `6efbe9b` in 1,152 s and on `15cdde7` in 1,022 s.
-CI_LINE The open items, each with its figure and cause, are listed in
+It passed on `7b65d20` (the flow of `5c33c7f`) in 1,080 s. The open items, each with its figure and cause, are listed in
 `signoff/pending`.
 
 ## Status
