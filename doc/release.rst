@@ -71,7 +71,10 @@ SRAM views are typical only, so the SRAM paths at SS and FF are estimates.
 Open items
 ----------
 
-These stand in ``signoff/pending`` with their figures.
+At release 1.0 these stood in ``signoff/pending`` with their figures. The
+clean run of commit ``74de79d`` closed all of them (SIGNOFF PASS at both
+levels, every project check passing; ``runs/release.rst``), and the
+pending list has no row since.
 
 .. list-table::
    :header-rows: 1

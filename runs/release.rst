@@ -330,3 +330,142 @@ comparison with the netlist at SS timed 190 checks on the partition
 The routed top agc-1.1, drawn by ``flow/scripts/picture.py`` from its final
 DEF at 600 x 300 pixels (the fill hides the wires). The partition's picture
 is fft-r8b's, whose DEF it equals.
+
+Clean run of commit 74de79d (fft-1.2 and agc-1.2)
+-------------------------------------------------
+
+One ``make signoff NUM_CORES=8`` ran in a fresh clone of commit ``74de79d``
+(the flow of commit ``5c33c7f``: the top's ECO stage puts its hold buffers
+in to the 5 ps hold margin, leaves every cell that drives a clock out of
+its flavour steps, and ends with a flavour step on the final routes'
+parasitics), with an empty HOME and an empty build folder, from 03:18:36
+UTC to 07:28:29 UTC on 2026-12-28 (4 hours 10 minutes). Its level runs are
+fft-1.2 and agc-1.2 in the run table. Make ended with status 0: both
+levels' sign-off and every project check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (end, minutes from the start)
+     - ``pipit_fft``
+     - ``pipit_agc``
+   * - synthesis
+     - 1
+     - 53
+   * - placement, scan stitching
+     - 12, 13
+     - 70, 71
+   * - clock tree
+     - 19
+     - 77
+   * - global route
+     - 25
+     - 80
+   * - detailed route
+     - 35
+     - 116
+   * - ECO stage
+     - 48
+     - 156
+   * - final and GDS
+     - 50
+     - 158
+   * - hand-off views
+     - 162
+     - 168
+   * - sign-off
+     - 197 (28 minutes)
+     - 238 (41 minutes)
+   * - project checks
+     - 250 (both levels)
+     -
+
+The stages up to the top's detailed route ended 10 to 20 minutes later
+than in the clean run of ``7b6d7e1`` with the same results; the top's ECO
+stage took 40 minutes against 56 there. The partition's final DEF is
+fft-1.1's (and so trial fft-r8b's), byte for byte. The top's clock-tree,
+global-route and routed databases are agc-1.1's, byte for byte, as the
+make chain's content hashes expected, since the flow changed only in the
+top's ECO stage. The ECO stage's log equals trial agc-r14's line for line
+apart from times, and its database, the final database and the final
+netlist are agc-r14's, byte for byte (the SPEF and GDS differ only in
+their date stamps). The ECO stage's figures are therefore agc-r14's:
+113 cells to a slower flavour (hold at FF from -22.3 to -13.4 ps on the
+routed parasitics), 25 hold buffers to the 5 ps margin, the whole top
+routed again to no violation in 9 passes (setup +14.0 ps at SS, hold
++3.5 ps at FF), and the last flavour step on the final routes to +4.4 ps.
+
+.. code-block:: text
+
+   SIGNOFF PASS pipit_fft: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS pipit_agc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``pipit_fft`` (fft-1.2)
+     - ``pipit_agc`` (agc-1.2)
+   * - worst setup at SS, ``func`` and ``shift`` (ps)
+     - +55.9, +5,689.4
+     - +14.0, +737.8
+   * - worst hold at FF, TT and SS (ps)
+     - +7.3, +13.8, +14.8
+     - +4.4, +9.6, +5.5
+   * - clock-pin slew at TT, port-register skew (ps)
+     - 39.5, 23.3
+     - 34.1, 42.3
+   * - static IR drop, worst rail
+     - 0.44%
+     - 1.28% (VSS; VDD 1.07%)
+   * - routing violations, DRC markers beyond a stock block
+     - 0, 0
+     - 0, 0
+   * - mutants caught, all and control logic
+     - 29 of 30, 16 of 20
+     - 27 of 30, 18 of 20
+   * - power at TT (mW)
+     - 88.2
+     - 157.8
+   * - synthesized cells, placed cells, wire length
+     - 34,178, 42,087, 254,958 um
+     - 36,581, 47,848, 430,465 um
+
+``--record`` wrote these figures to ``runs/signoff.csv``, which the commit
+after the run carries; against the clean run of ``7b6d7e1`` only the top's
+rows changed (hold -0.085 to +4.352 ps, setup +13.3 to +14.0 ps, cell area
+6,328.0 to 6,328.8 um2, wire length 430,521 to 430,465 um, power 157.77 to
+157.79 mW). ``gatesim`` passed 24 of 24 items at each level. The ``lock``
+check had nothing to compare beside the clean clone; in the project's
+checkout the same limit files pass it at both levels (``signoff run
+--only lock``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Project check
+     - Result
+   * - scan shift
+     - pass: 8 partition and 17 top chains
+   * - four-state, RTL and both netlists
+     - pass: 0 unknown of 2,436 control samples after reset
+   * - SLVT share
+     - pass: 26.3% of 89,935 cells (top 24.4%)
+   * - utilization
+     - pass: 55.3% of the 51,685 um2 core (28,564 um2), target 56% within 1 point
+   * - flat timing
+     - pass: setup +14.0 ps at SS in ``func`` and +737.8 ps in ``shift``;
+       hold +4.4 ps at FF in both modes
+   * - bus plan
+     - pass: stations and every bus on the routes
+
+``make handoff`` built both levels' views (minutes 158 to 168). The model's
+comparison with the netlist at SS timed 190 checks on the partition
+(largest difference +25.2 ps at ``scan_in[1]`` hold) and 1,416 on the top
+(+396.6 ps at ``rst_n`` setup).
+
+.. image:: ../doc/images/pipit_agc_1_2_routed.png
+
+The routed top agc-1.2, drawn by ``flow/scripts/picture.py`` from its final
+DEF at 600 x 300 pixels (the fill hides the wires). The partition's picture
+is fft-r8b's, whose DEF it equals.

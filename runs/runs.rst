@@ -491,6 +491,28 @@ inputs in brackets.
      - 0 after the ECO route
      - not read
      - 25 hold buffers in the ECO stage
+   * - fft-1.2
+     - ``pipit_fft``
+     - 12
+     - clean ``make signoff`` of commit ``74de79d``, to GDS and hand-off views; final DEF equal to fft-1.1's; SIGNOFF PASS
+     - +41.6 at global route; +55.9 at sign-off
+     - 0
+     - +11.8 at global route; +7.3 at sign-off
+     - 0 (15 overflow iterations)
+     - 0 after 6 passes
+     - 55.3% with agc-1.2
+     - 34,178 synthesized; 42,087 placed at sign-off
+   * - agc-1.2
+     - ``pipit_agc``
+     - 12
+     - clean run around fft-1.2: routes equal to agc-1.1's, ECO stage, final database and netlist equal to agc-r14's; GDS, hand-off views; SIGNOFF PASS, every project check passes
+     - -0.0 at global route; -2.2 routed; +14.0 at sign-off
+     - 0
+     - -10.1 at global route; -22.3 routed; +4.4 at FF, +5.5 at SS at sign-off
+     - 0 (7 overflow iterations)
+     - 0 after 7 passes; 0 after the ECO route (9 passes)
+     - 55.3% with fft-1.2
+     - 36,581 synthesized; 47,848 placed at sign-off
 
 The top's utilization counts the partition by its cells and macros. The
 worst top path of agc-2 starts at ``scan_en``, which the flow times from the

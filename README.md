@@ -11,55 +11,70 @@ compressor. It is built in SystemVerilog for ASAP7 at 1.0625 GHz, as a top
 (`pipit_agc`) around a hardened FFT partition (`pipit_fft`), with 22 SRAM
 macros.
 
-![routed top](doc/images/pipit_agc_1_1_routed.png)
+![routed top](doc/images/pipit_agc_1_2_routed.png)
 
-The routed top of clean run agc-1.1 (west band, FFT partition, east band
+The routed top of clean run agc-1.2 (west band, FFT partition, east band
 with the accumulator, history and exponent macros), drawn from its final
 DEF by `flow/scripts/picture.py` at 600 x 300 pixels (the fill hides the
 wires).
+
+## Sign-off: clean run of commit 74de79d (fft-1.2 and agc-1.2)
+
+One `make signoff NUM_CORES=8` of commit `74de79d` ran in a fresh clone
+with an empty HOME and an empty build folder, 03:18 to 07:28 UTC on
+2026-12-28 (record "Clean run of commit 74de79d" in `runs/release.rst`).
+Make ended with status 0:
+
+- `pipit_fft` (fft-1.2): SIGNOFF PASS, 26 checks passed.
+- `pipit_agc` (agc-1.2): SIGNOFF PASS, 28 checks passed.
+- In both, `lock` had no lock to compare beside the clean clone and was
+  not applicable; in the project's checkout the same limit files pass it
+  at both levels (`signoff run --only lock`). `record` is not applicable
+  in a run with `--record`, which wrote the figures to `runs/signoff.csv`.
+- Project checks, all pass: scan shift through all 25 chains, four-state
+  simulation of the RTL and both final netlists, SLVT share (26.3%),
+  utilization (55.3%), flat timing (setup +14.0 ps at SS, hold +4.4 ps at
+  FF, both modes) and the bus plan.
+- Hand-off views of both levels were built in the run (`make handoff`).
+
+`signoff/pending` is empty. The partition's final DEF is fft-1.1's, and
+the top's routes are agc-1.1's, byte for byte: the flow changed only in
+the top's ECO stage after the clean run of `7b6d7e1`. The top's ECO,
+final database and netlist are those of trial agc-r14, which tried that
+stage on agc-1.1's routes.
 
 ## Release 1.0
 
 Release 1.0 is the design of commit `d47a7f7` as one `make signoff
 NUM_CORES=8` builds it from a fresh clone with an empty HOME
-(`runs/release.rst`, 10:26 to 14:34 UTC on 2026-12-27). The design is not
-signed off:
+(`runs/release.rst`, 10:26 to 14:34 UTC on 2026-12-27). It was not signed
+off:
 
 - `pipit_fft` (run fft-1.0): SIGNOFF PASS, 26 checks passed.
 - `pipit_agc` (run agc-1.0): SIGNOFF OPEN, 27 checks passed, open on the
-  slew of 29 pins of the output bus across the partition. The `lock` check
-  had no lock to compare beside the clean clone and was not applicable
-  there; it passes in the project's checkout.
+  slew of 29 pins of the output bus across the partition.
 - Project checks: scan shift through all 25 chains, four-state simulation,
   SLVT share and the bus plan pass. Utilization and flat timing fail.
 - Hand-off views of both levels were built in the run (`make handoff`).
 
-The release run's figures equalled those of runs fft-r7 and agc-r8 in
-every row of `runs/signoff.csv`, which now holds the clean run's below. The release note is `doc/release.rst`. Commits
-after `d47a7f7` add the `history` test case, stronger ring checks in the
-testbench and documents, and change the flow as the next sections say; no
-RTL or constraint changed.
+The release note is `doc/release.rst`. Commits after `d47a7f7` add the
+`history` test case, stronger ring checks in the testbench and documents,
+and change the flow as the next sections say; no RTL or constraint
+changed.
 
 ## Clean run of commit 7b6d7e1 (fft-1.1 and agc-1.1)
 
 One `make signoff NUM_CORES=8` of commit `7b6d7e1` ran in a fresh clone
 with an empty HOME and an empty build folder, 22:09 UTC on 2026-12-27 to
 02:03 UTC on 2026-12-28 (record "Clean run of commit 7b6d7e1" in
-`runs/release.rst`). The design is not signed off:
+`runs/release.rst`). It was not signed off:
 
-- `pipit_fft` (fft-1.1): SIGNOFF PASS, 26 checks passed. Its final DEF is
-  trial fft-r8b's, byte for byte.
+- `pipit_fft` (fft-1.1): SIGNOFF PASS, 26 checks passed.
 - `pipit_agc` (agc-1.1): SIGNOFF FAIL. `slack` failed on hold at FF by
   0.085 ps at one scan link in the ring (`u_ring/shadow[222]` to
   `u_ring/commit_pending` SI), in both modes. `electrical` failed only on
-  its stale pending row: no pin was over a limit. The other 26 checks
-  passed.
-- Project checks: scan shift through all 25 chains, four-state simulation
-  of the RTL and both netlists, SLVT share (26.3%), utilization (55.3%) and
-  the bus plan pass. Flat timing fails on the same hold miss (-0.1 ps at
-  FF); its setup passes (+13.3 ps at SS).
-- Hand-off views of both levels were built in the run.
-- `--record` wrote the run's figures to `runs/signoff.csv`.
+  its stale pending row: no pin was over a limit.
+- Project checks: all pass except flat timing, on the same hold miss.
 
 What the flow changed after release 1.0, each at its cause (records "Size
 and FFT width", "Partition routing" and "Top clock tree and routing" in
@@ -79,11 +94,11 @@ and FFT width", "Partition routing" and "Top clock tree and routing" in
   also takes surplus hold buffers out of input-port paths that are short
   of setup.
 
-The hold miss is the top ECO stage's. It put its hold buffers in to 0 ps
+The hold miss was the top ECO stage's. It put its hold buffers in to 0 ps
 on nets estimated from placement. The whole-top route that follows moved
 that link from +0.7 to -0.1 ps, and its cells had no slower flavour left.
 
-## The committed flow after the clean run (trial agc-r14)
+## The flow after the clean run of 7b6d7e1
 
 Commit `5c33c7f` changes the top's ECO stage only:
 
@@ -92,45 +107,25 @@ Commit `5c33c7f` changes the top's ECO stage only:
   which moves no wire;
 - the flavour steps leave alone every cell that drives a clock. A clock
   gate that became slower delayed every register behind it, and in the
-  clean run the second flavour round took hold at FF from -15.8 to
-  -21.0 ps.
+  clean run of `7b6d7e1` the second flavour round took hold at FF from
+  -15.8 to -21.0 ps.
 
-Trial agc-r14 ran that ECO stage and everything after it on agc-1.1's
-routed database, in a second checkout. Stages up to the routes were
-content-equal, and the make chain skipped them. Record "Hold after the
-whole-top ECO route" in
-`runs/top_route.rst`.
-
-- ECO stage: 113 flavour swaps (-22.3 to -13.4 ps at FF) and 25 hold
-  buffers. The whole-top route reached 0 violations in 9 passes. Then
-  setup was +14.0 ps at SS and hold +3.5 ps at FF, and the last flavour
-  step took hold to +4.4 ps.
-- Sign-off without `--record`, on the trial checkout: SIGNOFF PASS,
-  29 checks passed, with `record` comparing the trial's figures against the
-  clean run's and `levels` reading fft-1.1's report. Setup +14.0 ps at SS
-  in func and +737.8 ps in shift; hold +4.4, +9.6 and +5.5 ps at FF, TT
-  and SS; port skew 42.3 ps; clock-pin slew 34.1 ps; drop 1.28%; power
-  157.8 mW. This is a trial on a copy of the clean run's routed database,
-  not a clean run.
-- Project checks on fft-1.1 with agc-r14, all pass: flat timing (setup
-  +14.0 ps at SS, hold +4.4 ps at FF in both modes), scan shift through all
-  25 chains, four-state on the RTL and both netlists, SLVT share,
-  utilization and the bus plan.
-
-A clean `make signoff` of the head (about four hours) has not been run
-yet; it is the next step.
+Trial agc-r14 ran that stage on agc-1.1's routes, and the clean run of
+`74de79d` reproduced it byte for byte (record "Hold after the whole-top
+ECO route" in `runs/top_route.rst`): 113 flavour swaps (-22.3 to
+-13.4 ps at FF), 25 hold buffers, the whole-top route to no violation in
+9 passes (hold +3.5 ps at FF), and the last flavour step to +4.4 ps.
 
 ## Targets and results
 
-Every figure is from the clean run of commit `7b6d7e1` (fft-1.1 and
-agc-1.1) unless the row names another run. Trial agc-r14 is the head's ECO
-stage on agc-1.1's routes, signed off without `--record`.
+Every figure is from the clean run of commit `74de79d` (fft-1.2 and
+agc-1.2) unless the row names another run.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | partition +55.9 ps; top +13.3 ps in func, +737.7 ps in shift (agc-r14: +14.0 ps in func) | met |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | partition +55.9 ps; top +14.0 ps in func, +737.8 ps in shift | met |
 | Ring clock | 10 ns | met in both modes with the core clock's figures | met |
-| Hold at FF, TT and SS | 0 ps | partition +7.3, +13.8, +14.8 ps; top -0.085, +8.4, +4.3 ps (agc-r14: +4.4, +9.6, +5.5 ps) | open at the top in the clean run; met on agc-r14 |
+| Hold at FF, TT and SS | 0 ps | partition +7.3, +13.8, +14.8 ps; top +4.4, +9.6, +5.5 ps | met |
 | Gain command after its beat | 5 cycles | 5 (workload, RTL and both final netlists) | met |
 | Beat in to beat out | 14 cycles | 10 (workload, RTL and both final netlists) | met |
 | Exponent table after the symbol's last sample | 12,000 cycles | 9,464 (workload, RTL and both final netlists) | met |
@@ -139,35 +134,33 @@ stage on agc-1.1's routes, signed off without `--record`.
 | Signals on M1 to M7, M8 and M9 for power | | no routing violation at either level | met |
 | Static IR drop per rail | 3% (2% top, 1% partition) | worst rail: partition 0.44%, top 1.28% | met |
 | Signal slew | 320 ps | no pin over the limit at either level (release run: 29 pins at the top, up to 380 ps) | met |
-| Clock-pin slew at TT | 60 ps | partition 39.5 ps; top 34.0 ps | met |
-| Port-register skew | 47.1 ps | partition 23.3 ps; top 45.7 ps | met |
-| SLVT share of cells | 35% | 26.3% of both levels (partition 28.5%, top 24.3%) | met (own check) |
+| Clock-pin slew at TT | 60 ps | partition 39.5 ps; top 34.1 ps | met |
+| Port-register skew | 47.1 ps | partition 23.3 ps; top 42.3 ps | met |
+| SLVT share of cells | 35% | 26.3% of both levels (top 24.4%) | met (own check) |
 | Bus plan and its check | pass | stations and all buses pass on the routes | met (own check) |
-| Flat timing across the hierarchy | pass | both levels' parasitics joined at the partition's pins: setup +13.3 ps at SS in func, +737.7 ps in shift; hold -0.1 ps at FF in both modes at the top's hold miss (agc-r14: setup +14.0 ps, hold +4.4 ps, pass) | open in the clean run (own check) |
-| Hand-off views | built | both levels in the clean run: GDS, LEF, Liberty of each mode at SS, TT and FF, SDC of each mode, netlist, SPEF (one extraction corner serves all three) and the model against the netlist at SS (largest difference +397.0 ps at `rst_n` setup on the top, +25.2 ps on the partition) | met |
-| SIGNOFF PASS at every level | | partition PASS; top FAIL on hold by 0.085 ps and a stale pending row (agc-r14: SIGNOFF PASS) | open at the top |
+| Flat timing across the hierarchy | pass | both levels' parasitics joined at the partition's pins: setup +14.0 ps at SS in func, +737.8 ps in shift; hold +4.4 ps at FF in both modes | met (own check) |
+| Hand-off views | built | both levels: GDS, LEF, Liberty of each mode at SS, TT and FF, SDC of each mode, netlist, SPEF (one extraction corner serves all three) and the model against the netlist at SS (largest difference +396.6 ps at `rst_n` setup on the top, +25.2 ps on the partition) | met |
+| SIGNOFF PASS at every level | | partition PASS (26 checks); top PASS (28 checks) | met |
 
 ![routed partition](doc/images/pipit_fft_r8b_routed.png)
 
-The routed partition fft-1.1, whose final DEF is trial fft-r8b's (the SRAM
-banks of stages 1 to 3 in the north half, the two-port column at the east
-edge, stage 4's SRAM in the south), drawn by `flow/scripts/picture.py` at
-600 x 300 pixels (the fill hides the wires).
+The routed partition fft-1.2, whose final DEF is fft-1.1's and trial
+fft-r8b's (the SRAM banks of stages 1 to 3 in the north half, the
+two-port column at the east edge, stage 4's SRAM in the south), drawn by
+`flow/scripts/picture.py` at 600 x 300 pixels (the fill hides the wires).
 
-The testbench passes all twelve runs on the RTL and, in the release run
-and in the clean run of `7b6d7e1`, on the final netlists of both levels
-from four starts each. `r5_overrun` also drives exponents past the clamp
-at 15. Mutants caught in the release draw, and again in the clean run's:
-27 of 30 over all modules and 18 of 20 in control logic at the top, 29 of
-30 and 16 of 20 in the partition; every survivor is of a kind listed as
-out of reach in `doc/verification.rst`. The top's draw at seed 2 catches
-24 of 30 (bar 26) after the `history` case took one survivor, and its six
-survivors are out of reach too. Coverage at the top is 99.5% of lines and
-99.2% of branches. Continuous integration (`.ci/run` on a fresh clone with
-an empty HOME) passed on commit `acbca80` in 1,344 s, beside the last hour
-of the release run, on `6efbe9b` in 1,152 s and on `15cdde7` in 1,022 s.
-It passed on `7b65d20` (the flow of `5c33c7f`) in 1,080 s. The open items, each with its figure and cause, are listed in
-`signoff/pending`.
+The testbench passes all twelve runs on the RTL and, in the clean runs, on
+the final netlists of both levels from four starts each. `r5_overrun` also
+drives exponents past the clamp at 15. Mutants caught in the clean run of
+`74de79d`: 27 of 30 over all modules and 18 of 20 in control logic at the
+top, 29 of 30 and 16 of 20 in the partition; every survivor is of a kind
+listed as out of reach in `doc/verification.rst`. The top's draw at seed 2
+catches 24 of 30 (bar 26) after the `history` case took one survivor, and
+its six survivors are out of reach too. Coverage at the top is 99.5% of
+lines and 99.2% of branches (clean run of `74de79d`). Continuous
+integration (`.ci/run` on a fresh clone with an empty HOME) passed on
+commit `acbca80` in 1,344 s, on `6efbe9b` in 1,152 s, on `15cdde7` in
+1,022 s and on `7b65d20` (the flow of `5c33c7f`) in 1,080 s.
 
 ## Status
 
@@ -175,51 +168,45 @@ Closed: the specification and review table, the RTL of every unit at full
 size, the reference model and the self-checking testbench, constraints of
 both modes, the stations of every long bus at their planned sites, scan
 stitching with its shift simulation on the final netlists, clock trees,
-routing without violations, fill and GDS at both levels, sign-off at both
-levels in both modes, and the project's own checks, each seen to fail on
-its bad case.
+routing without violations, fill and GDS at both levels, the hand-off
+views, and sign-off: SIGNOFF PASS at both levels in both modes from one
+clean `make signoff` (commit `74de79d`), with every project check passing,
+each seen to fail on its bad case.
 
 RTL freeze is declared at commit `0e90bc1` with the outline of
 325 x 162.5 um (52,812.5 um2 of die, 51,685 um2 of core). Later RTL changes
 need a reason from a report, a review or a failing test.
 
-The partition passes sign-off in the release run (fft-1.0) and in the clean
-run of commit `7b6d7e1` (fft-1.1, after its synthesis began to fold the
-twiddle trees' constants). Its clock stage clocks each SRAM ahead of the
-registers that write it and repairs scan links within a leaf to 10 ps.
-
-The top plans each net across the partition: a driver and a far-edge
-repeater held on a lane (placement row) of its own, clear of the grid's M6
-pads, with its global-route guides written straight along the lane. With
-that, agc-1.1 routed to no violation in 7 passes, and no pin is over the
-slew limit; the release run had 29 pins up to 380 ps on the output bus's
-far repeaters. The attempts before the lanes (a spacing rule, an ECO
-reroute, lanes without hold or guides) are in "Top clock tree and
-routing". The top's ECO stage works on the extracted parasitics:
+The partition's clock stage clocks each SRAM ahead of the registers that
+write it and repairs scan links within a leaf to 10 ps. The top plans each
+net across the partition: a driver and a far-edge repeater held on a lane
+(placement row) of its own, clear of the grid's M6 pads, with its
+global-route guides written straight along the lane. With that, the top
+routes to no violation in 7 passes, and no pin is over the slew limit. The
+attempts before the lanes (a spacing rule, an ECO reroute, lanes without
+hold or guides) are in "Top clock tree and routing". The top's ECO stage
+works on the extracted parasitics:
 - hold is mended by threshold flavour, which moves no cell and no wire,
-  and then by buffers;
+  and then by buffers to the 5 ps hold margin;
 - on input-port paths short of setup, it takes out the hold buffers that
   the clock-tree stage put in on placement estimates and that the routed
   tree no longer needs;
-- it then routes the whole top again.
+- it routes the whole top again, and a last flavour step mends hold on the
+  final routes.
 
-Open:
+Open: no target. `signoff/pending` has no row.
 
-- Hold at FF at the top, and flat timing with it: -0.085 ps at one scan
-  link in the clean run of `7b6d7e1`. Commit `5c33c7f` mends it at its
-  cause (hold buffers to the 5 ps margin, a last flavour step on the final
-  routes, clock drivers left out of the flavour steps), and trial agc-r14
-  passes sign-off timing and flat timing with it (+4.4 ps at FF). The
-  item stays open in `signoff/pending` (flat timing) until a clean
-  `make signoff` of the head shows it.
+Margins are thin at the top: hold +4.4 ps at FF and setup +14.0 ps at SS.
+A change of any stage input rebuilds from that stage, and a rebuilt top
+has to be signed off again.
+
+Weaknesses found and not yet fixed:
 - The clock-tree stage's hold repair runs on placement estimates of the
   clock tree and puts in 4,906 hold buffers at the top (agc-1.1). On the
   routes some of them are surplus: on agc-r13 six sat between `sym_strobe`
   and its register, with +73.2 ps of hold at FF and -3.5 ps of setup. The
   ECO stage takes such buffers out only on input-port paths short of
   setup; the rest stay.
-
-Weaknesses found and not yet fixed:
 - The final stage's own timing report reads the SPEF for one corner only,
   so its hold figure (-6.5 ps on agc-r8) is not sign-off's (+3.4 ps);
   sign-off reads each corner.
