@@ -160,7 +160,8 @@ its six survivors are out of reach too. Coverage at the top is 99.5% of
 lines and 99.2% of branches (clean run of `74de79d`). Continuous
 integration (`.ci/run` on a fresh clone with an empty HOME) passed on
 commit `acbca80` in 1,344 s, on `6efbe9b` in 1,152 s, on `15cdde7` in
-1,022 s and on `7b65d20` (the flow of `5c33c7f`) in 1,080 s.
+1,022 s, on `7b65d20` (the flow of `5c33c7f`) in 1,080 s and on `59def18`
+(the records of the clean run of `74de79d`) in 1,206 s.
 
 ## Status
 
