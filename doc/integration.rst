@@ -4,19 +4,20 @@ Integration notes
 A radio unit with 32 receive paths carries four Pipit-AGC instances, each
 between the DDC of its eight antennas (west) and the low-PHY (east). This
 note gives what the chip integration needs beyond the interface
-specification. Figures come from the routed top of run agc-r8 around the
-partition of run fft-r7 unless a section names another run. The release
-run of version 1.0 (agc-1.0 around fft-1.0, one ``make signoff`` from a
-clean checkout) gave the same sign-off figures and model comparison, and
-its hand-off views are the ones described here. "Runs" in
-``runs/runs.rst`` lists them.
+specification. The database handed off is the clean run of commit
+``74de79d``: the top of run agc-1.2 around the partition of run fft-1.2,
+built with its hand-off views by one ``make signoff`` from a clean checkout
+("Release run 1.0", section "Clean run of commit 74de79d (fft-1.2 and
+agc-1.2)"). Each figure below names the run that it comes from.
 
 Outline and pins
 ----------------
 
 The block is 325 x 162.5 um, a 2:1 rectangle with its long side west to
-east; the core sits 1.08 um inside the die edge. Coordinates below are pin
-centres from the lower left corner of the die, along the edge named.
+east; the core sits 1.08 um inside the die edge. The floorplan gives each
+group of pins a span of its edge, measured from the lower left corner of the
+die, and the pin placer sets every pin inside its span, at least two tracks
+from the next and 0.5 um clear of the supply grid's M8 rows.
 
 .. list-table::
    :header-rows: 1
@@ -24,45 +25,51 @@ centres from the lower left corner of the die, along the edge named.
    * - Edge
      - Pins
      - Layer
-     - Position (um)
+     - Span (um)
    * - west
      - ``din_data[255:0]``, ``din_valid``, ``sym_strobe``
      - M4
-     - y 74.65 to 87.00
+     - y 30 to 135
    * - west
      - ``ring_in_data[31:0]``, ``ring_in_valid``, ``ring_clk``,
        ``ring_rst_n``
      - M4
-     - y 137.00 to 138.64
+     - y 137 to the north corner
    * - south
      - ``clk``, ``rst_n``, ``gcmd_valid``, ``gcmd_data[31:0]``
      - M5
-     - x 44.36 to 46.00
+     - x 2 to 46
    * - east
      - ``dout_data[255:0]``, ``dout_valid``
      - M4
-     - y 74.89 to 87.18
+     - y 20 to 102
    * - east
      - ``exp_data[63:0]``, ``exp_valid``, ``exp_last``, ``exp_ready``
      - M4
-     - y 120.01 to 123.18
+     - y from 12 to 1 um below the exponent table's lower edge
    * - east
      - ``ring_out_data[31:0]``, ``ring_out_valid``
      - M4
-     - y 16.43 to 17.96
+     - y 2 to 18
    * - north
-     - ``scan_in[16:0]``, ``scan_out[16:0]``, ``scan_en``, ``test_mode``
+     - ``scan_in[n]`` and ``scan_out[n]`` of the top's chains 0 to 7 and
+       the ring's chain 16
      - M5
-     - x 7.93 to 322.00 (chains), 161.05 and 162.49 (enable and mode)
+     - a span of its own per chain, chains 0 to 3 over the east band, 4 to
+       7 and 16 over the west band
+   * - north
+     - ``scan_in[15:8]``, ``scan_out[15:8]`` (the partition's chains)
+     - M5
+     - ``scan_in`` x 39 to 48, ``scan_out`` within 6 um east of the
+       partition's east edge
+   * - north
+     - ``scan_en``, ``test_mode``
+     - M5
+     - anywhere on the edge
 
-The table gives the pins of release 1.0. The flow committed after it
-(trial agc-r13, "Top clock tree and routing" in ``runs/``) places pins at
-least two tracks apart and 0.5 um clear of the grid's M8 rows, and puts
-the exponent port below its table: ``din_*`` y 68.70 to 96.54, the ring's
-entry y 137.05 to 145.50 (``ring_clk`` 138.48, ``ring_rst_n`` 145.39),
-the south pins x 42.68 to 45.95, ``dout_*`` y 68.99 to 96.73, ``exp_*``
-y 103.84 to 110.17, ``ring_out_*`` y 14.84 to 17.92, ``scan_en`` x 162.38
-and ``test_mode`` x 162.48. Hand-off views of that flow are not yet built.
+The pin positions of the handed-off database (run agc-1.2) are those of its
+LEF abstract (``pipit_agc.lef``). No run record lists them, so they are not
+repeated here.
 
 Signals use M1 to M7 and the LEF abstract blocks M1 to M7 as routed. M8
 and M9 carry the block's supply grid. Its supply pins are the M9 straps,
@@ -75,50 +82,60 @@ Four instances in a row
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The samples run west to east, so instances stand side by side along the
-sample flow: each instance's ``dout`` pins face the next instance's ``din``
-pins at the same height (y 74.65 to 87.18). The register ring runs the
-same way, but its exit (east edge, y 16.4 to 18.0) and the next instance's
-entry (west edge, y 137.0 to 138.6) are 120 um apart in height. The chip
-connects them with a wire of its own in the channel between the two
-instances, or around them; the ring's budgets leave that wire 2 ns of the
-10 ns ``ring_clk`` cycle (4 ns output and 4 ns input delay). Abutted with no
-channel, the instances leave no room for that wire below M8.
+sample flow, each instance's ``dout`` pins facing the next instance's
+``din`` pins. Their heights are read from the LEF abstract. The register
+ring runs the same way, but its exit (east edge, y 18 or below) and the next
+instance's entry (west edge, y 137 or above) are at least 119 um apart in
+height. The chip connects them with a wire of its own in the channel between
+the two instances, or around them; the ring's budgets leave that wire 2 ns of
+the 10 ns ``ring_clk`` cycle (4 ns output and 4 ns input delay). Abutted with
+no channel, the instances leave no room for that wire below M8.
 
 Clocks
 ------
 
 ``clk`` (1.0625 GHz, 941 ps) and ``ring_clk`` (100 MHz) are asynchronous to
 each other and enter at the south and west edges. Both trees are built in
-the block. The latency from the clock pin to the registers at each corner,
-with the extracted parasitics of both levels joined at the partition's pins
-(the flat timing set-up of ``scripts/flat_timing.tcl``), is:
+the block. The block is timed with ``ring_clk`` at 10 ns, so the ring clock
+may run at that period or slower.
+
+``ring_clk`` may also be stopped low for any length of time and restarted,
+in the middle of a commit as well. While it is stopped the ring holds its
+words in flight, the core runs on with its active registers, and a pending
+commit completes once the clock runs again. The clock control must stop and
+restart the clock without a shortened high phase. The ring master and every
+instance on the ring must stop together, because a running neighbour would
+take the word held on a stopped instance's ``ring_out`` again at each of its
+own edges. A ring reset acts only at running edges of ``ring_clk``. Applied
+during a stop, it takes effect after the restart and must then be held for
+its 4 ``ring_clk`` cycles, and a ring reset that begins and ends within a
+stop is not seen at all. How old the first status reads after a restart can
+be is given in the interface specification (section Registers). The
+testbench does not stop ``ring_clk``. The behaviour above was simulated on
+the RTL outside it, with stops of 1,000 to 7,909 periods at every phase of
+the commit and snapshot handshakes, with a ring reset held into the restart
+for 4 or 6 cycles, and with a core reset during a stop.
+
+Sign-off read these clock figures:
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock, registers
-     - SS mean (min to max), ps
-     - TT mean (min to max), ps
-     - FF mean (min to max), ps
-   * - ``clk``, top (5,141)
-     - 431.3 (391.7 to 454.9)
-     - 330.8 (303.6 to 362.4)
-     - 274.6 (250.0 to 311.0)
-   * - ``clk``, partition (4,304)
-     - 431.2 (395.7 to 557.7)
-     - 324.8 (297.1 to 432.9)
-     - 265.7 (240.9 to 363.8)
-   * - ``ring_clk`` (520)
-     - 352.1 (335.2 to 377.5)
-     - 283.4 (256.9 to 305.7)
-     - 246.0 (213.8 to 267.5)
+   * - Figure (ps)
+     - Partition (fft-1.2)
+     - Top (agc-1.2)
+   * - worst slew at a register clock pin at TT
+     - 39.5
+     - 34.1
+   * - port-register skew
+     - 23.3
+     - 42.3
 
-The top's tree is balanced to the partition's at SS; at FF the partition's
-registers arrive 9 ps before the top's. The latest partition registers
-(557.7 ps at SS) hang on a leaf buffer that is fed over a long wire inside
-the partition (see Known limits). SRAM clock pins are left out of these
-figures. The figures were read by a one-off session with the sign-off
-SDC procedures' register latencies, not by a check of the flow.
+The latency from the clock pins to the registers of run agc-1.2 is not in
+its records. It is read by timing the hand-off netlist with its SPEF, for
+both levels together with the flat timing set-up of
+``scripts/flat_timing.tcl``, which joins the two levels' parasitics at the
+partition's pins.
 
 Port budgets
 ------------
@@ -139,9 +156,10 @@ The hand-off constraints (``build/pipit_agc/handoff/pipit_agc_func.sdc`` and
 ``_shift.sdc``) write these out with every value resolved: each delay
 refers to the clock pin of the register nearest the mean arrival
 (``-reference_pin``). The top's sign-off takes that mean over the top's
-registers, with the partition as a timing model; flat timing takes it over
-the registers of both levels, which at FF comes 4.2 ps earlier (run agc-r8)
-and leaves the worst scan input 1.3 ps short of hold (see Known limits).
+registers, with the partition as a timing model, and flat timing takes it
+over the registers of both levels. Flat timing of run agc-1.2 with fft-1.2
+passes, with setup +14.0 ps at SS in ``func`` and +737.8 ps in ``shift``,
+and hold +4.4 ps at FF in both modes.
 
 Resets and power-up
 -------------------
@@ -151,8 +169,9 @@ the block; with ``test_mode`` high they come straight from the pins. The
 minimum lengths are 4 ``clk`` cycles for ``rst_n`` and 4 ``ring_clk`` cycles
 for ``ring_rst_n``. At power-up both must be asserted, and ``ring_rst_n``
 must have been low for its minimum length before ``rst_n`` rises. After
-power-up either can be applied alone. What each reset clears, and when the
-ports accept again, is in the interface specification (section Resets).
+power-up either can be applied alone. What each reset clears, when the
+ports accept again and how long a sender waits after a release are in the
+interface specification (section Resets).
 
 Scan
 ----
@@ -166,20 +185,19 @@ length inverts its data.
 
    * - Chains
      - Clock
-     - Flip-flops per chain
-     - Output
+     - Registers
    * - 0 to 7
      - ``clk``
-     - 642 or 643 (top)
-     - inverted where the length is odd
+     - the top's core-domain registers
    * - 8 to 15
      - ``clk``
-     - 538 (through the partition's own chains)
-     - true
+     - the partition's registers, through its own chains
    * - 16
      - ``ring_clk``
-     - 520
-     - true
+     - the ring's registers
+
+The chain lengths of run agc-1.2 are not in its records. They are those of
+the hand-off netlist (``pipit_agc.v``), which holds the chains as built.
 
 .. list-table::
    :header-rows: 1
@@ -198,8 +216,9 @@ length inverts its data.
      - both at 10 ns
 
 In ``shift`` the clock gates pass the clock, both resets come from their
-pins, and the chains shift; the scan shift simulation of the project
-(``make check-scan-shift``) flushes every chain on the final netlists.
+pins, and the chains shift. The scan shift simulation of the project
+(``make check-scan-shift``) flushed all 17 chains of the top and the
+partition's 8 on the final netlists of runs agc-1.2 and fft-1.2.
 
 Supplies and static drop
 ------------------------
@@ -212,20 +231,23 @@ their drops add. Sign-off measured, on the workload's power:
    :header-rows: 1
 
    * - Rail
-     - Partition (fft-r7)
-     - Top (agc-r8)
+     - Partition (fft-1.2)
+     - Top (agc-1.2)
      - Block
      - Left of 3% for the chip grid
    * - VDD
-     - 0.44%
+     - 0.44% or less
      - 1.07%
-     - 1.51%
-     - 1.49%
+     - 1.51% or less
+     - 1.49% or more
    * - VSS
-     - 0.36%
-     - 1.46%
-     - 1.82%
-     - 1.18%
+     - 0.44% or less
+     - 1.28%
+     - 1.72% or less
+     - 1.28% or more
+
+The record of run fft-1.2 gives only its worst rail (0.44%), so that figure
+bounds both rails of the partition.
 
 The top's figure assumes every M9 strap is fed from above at its own
 position; the chip grid's drop down to those straps must stay within what
@@ -234,12 +256,13 @@ is left.
 Buses at the pins
 -----------------
 
-The bus plan (``doc/bus_plan.rst``, which goes with the hand-off as it
-stands) covers every bus longer than a quarter of the long side. Three of
-its buses reach the pins: ``ring_entry`` from ``ring_in_valid`` and
-``ring_in_data`` to the ring on M4 and M5, ``reset_input`` from ``rst_n``
-to the core reset synchronizer on M6 and M7, and ``core_reset_direct``,
-whose loads include the masks of ``exp_valid`` and ``exp_last``. The
+The bus plan (Pipit-AGC bus plan, which goes with the hand-off as it
+stands) covers every bus longer than a quarter of the long side, and its
+check passed on the routes of run agc-1.2. Three of its buses reach the
+pins: ``ring_entry`` from ``ring_in_valid`` and ``ring_in_data`` to the ring
+on M4 and M5, ``reset_input`` from ``rst_n`` to the core reset synchronizer
+on M6 and M7, and ``core_reset_direct``, whose loads include the masks of
+``exp_valid`` and ``exp_last``. The
 samples enter at the detectors beside the west pins and leave from the
 ``dout`` register beside the east pins, so neither is a long bus inside the
 block.
@@ -248,7 +271,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels from their routed
-databases into ``build/LEVEL/handoff`` (``make signoff`` runs it). The
+databases into ``build/LEVEL/handoff`` (``make signoff`` runs it, and the
+clean run of ``74de79d`` built those of runs fft-1.2 and agc-1.2). The
 partition ``pipit_fft`` is hardened inside the block and is handed off only
 as part of it; its views are there for a flat analysis of both levels.
 
@@ -286,41 +310,40 @@ Model against netlist
 ``scripts/compare_model.tcl`` times every port of the model and of the
 netlist with its SPEF at SS in ``func``, with the same clocks, loads and
 exceptions between ports and every port delay at 0, so that a port's slack
-differs between the two by the difference of the arc behind it. On run
-agc-r8 (views of ``make handoff`` from its final database), all 1,416 port
-checks were timed on both sides:
+differs between the two by the difference of the arc behind it. On the
+views of run agc-1.2 the comparison timed 1,416 checks on the top, with the
+largest difference (+396.6 ps) at ``rst_n`` setup, and 190 on the partition
+(fft-1.2), with the largest (+25.2 ps) at ``scan_in[1]`` hold. The
+figures of the other ports are in the hand-off's comparison report
+(``model_compare.rpt``) and are not repeated here.
 
-- outputs: the model's clock-to-output agrees with the netlist within
-  0.2 ps for setup, and is up to 59 ps optimistic for hold;
-- inputs: the model's setup and hold times are up to 41 ps optimistic
-  (``din_data``), because the 5% derates act on the netlist's clock and data
-  paths but not on the model's check arcs;
-- the largest difference, +388.8 ps, is at ``rst_n`` setup (+318.1 ps at
-  ``ring_rst_n``): the constraints bound the reset inputs with a maximum
-  delay that ignores clock latency, which the model's setup arc to the clock
-  cannot represent;
-- ``exp_valid`` and ``exp_last`` hold are 157 to 170 ps optimistic in the
-  model.
-
-An integration that times the block with the model should therefore keep
-the block's own margins on its inputs, or time the reset and exponent
-ports from the netlist. All figures rest partly on the SRAMs' typical-only
-views, which carry a 10% derate, and are estimates to that extent.
+The reset inputs differ most because the constraints bound them with a
+maximum delay that ignores clock latency, which the model's setup arc to the
+clock cannot represent. The 5% derates act on the netlist's clock and data
+paths but not on the model's check arcs, so the model's input setup and hold
+times can be optimistic. An integration that times the block with the model
+should therefore keep the block's own margins on its inputs, or time the
+reset ports and the exponent port, whose valid and last outputs the core
+reset masks directly, from the netlist. All figures rest partly on the SRAMs'
+typical-only views, which carry a 10% derate, and are estimates to that
+extent.
 
 Known limits
 ------------
 
 - The SRAM macros have typical timing views only. Their timing carries a
   10% derate, and every figure that depends on them is an estimate.
-- The crossing between the ring and the core relies on one ``ring_clk``
-  period being longer than three ``clk`` periods plus one, which holds in
-  the functional mode. In the shift mode both clocks run at 10 ns, and the
+- The commit crossing needs one ``ring_clk`` period to be longer than three
+  ``clk`` periods (2,823 ps) plus the hold time and the clock skew at the
+  active configuration registers. After the ring side withdraws its
+  request, the core can still copy the shadow registers at an edge up to
+  three ``clk`` periods later, since the request's wire may take one period
+  and its synchronizer two, and the shadow registers can change one
+  ``ring_clk`` period after the withdrawal. The functional mode's 10 ns
+  meets it. In the shift mode both clocks run at 10 ns, and the
   configuration crossing is not used.
-- Flat timing at FF misses hold by 1.3 ps at a scan input port
-  (``scan_in[4]``), because the flat mean arrival counts the partition's
-  registers, which arrive 9 ps before the top's at FF.
-- Inside the partition, a clock leaf buffer is fed over a long wire
-  (245 ps of slew at its input at TT), which sign-off's clock-pin slew
-  check does not cover, since it is no register pin.
+- Sign-off's clock slew check reads the clock pins of registers only, not
+  the inputs of clock buffers and clock gates. Those were not read on runs
+  fft-1.2 and agc-1.2.
 - The ring exit and the next instance's ring entry do not line up (see
   Four instances in a row).

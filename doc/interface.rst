@@ -214,10 +214,11 @@ no command is issued and no window is transformed.
 A strobe that comes before body sample 4095 of the current symbol (an early
 strobe) abandons that symbol: its windows, including those still inside the
 FFT, are never added, it produces no exponent table, and the sticky flag
-``SYMBOL_ABANDONED`` is set. The strobe starts the next symbol normally. A
-missing strobe only lengthens the CP. The CP between a symbol's body sample
-4095 and the next strobe must be 128 samples or more; a shorter CP abandons
-the later symbol in the same way.
+``SYMBOL_ABANDONED`` is set. The strobe starts the next symbol. A missing
+strobe only lengthens the CP. The CP between a symbol's body sample 4095 and
+the next strobe must be 128 samples or more; a shorter CP abandons the later
+symbol in the same way. A symbol whose strobe comes fewer than 128 samples
+after the last complete symbol's body sample 4095 can be abandoned as well.
 
 The symbol count rises by one at every strobe (abandoned symbols included)
 and is 0 after a core reset, so the first symbol is number 1. It is 32 bits
@@ -260,7 +261,8 @@ Gain command format
        next CP, 2 the one after
    * - 23:16
      - ``offset``
-     - landing sample: CP sample number ``offset`` of the landing CP
+     - the landing sample ``L`` (section Landing): the step lands on CP
+       sample ``L`` of the landing CP
    * - 31:24
      -
      - zero
@@ -272,23 +274,27 @@ Landing
 ~~~~~~~
 
 A command lands on a sample of the input stream that the AFE control and the
-block both count. For each antenna with a pending step, the count of CP
-starts to go is ``cp`` when the command is issued and falls by one at each CP
-start beat (while it is above 0). The step lands on the first beat at which
-that count is 0 and the beat is CP sample ``offset``. If the landing CP ends
-with a strobe before its sample ``offset`` (the count is already 0), the step
-lands on that strobe beat. An early strobe is no CP start, so a step whose
-count is above 0 keeps waiting. The landing beat and every later beat use the
-new index.
+block both count. The landing sample is CP sample ``L = min(LANDING, 127)``,
+since every legal CP (128 samples or more) has a sample 127, and the
+command's ``offset`` field carries ``L``. For each antenna with a pending
+step, the count of CP starts to go is ``cp`` when the command is issued and
+falls by one at each CP start beat (while it is above 0). The step lands on
+the first beat that is not a strobe at which that count is 0 and that beat
+is CP sample ``L``. A strobe beat never lands a step. If the landing CP ends
+before its sample ``L``, which only a CP shorter than 128 samples can do, the
+step waits with its count at 0 for sample ``L`` of a later CP. An early
+strobe is no CP start, so a step whose count is above 0 keeps waiting. A step
+therefore always lands in a CP, at least ``MIN_LEAD`` samples after its
+trigger. The landing beat and every later beat use the new index.
 
 The landing CP is chosen from the trigger beat's ``t`` and ``MIN_LEAD``
 (at least 1): the landing sample must be at least ``MIN_LEAD`` samples after
 the trigger sample, so that it has not yet passed the analog gain stage
 when the command arrives.
 
-- In the body (``t < 4096``): ``cp = 1`` if ``4096 + offset - t >= MIN_LEAD``,
+- In the body (``t < 4096``): ``cp = 1`` if ``4096 + L - t >= MIN_LEAD``,
   else ``cp = 2``.
-- In a CP (``t >= 4096``): ``cp = 0`` if ``4096 + offset - t >= MIN_LEAD``,
+- In a CP (``t >= 4096``): ``cp = 0`` if ``4096 + L - t >= MIN_LEAD``,
   else ``cp = 1``.
 
 Detectors
@@ -302,11 +308,13 @@ each accepted beat after the first strobe:
   of 17 bits, so -32768 gives 32768).
 - The near-clip count adds 1 for a near-clip sample. An attack is due when
   the count is at least ``ATTACK_COUNT`` (taken as at least 1). Otherwise the
-  window count rises by one, and when it reaches ``ATTACK_WINDOW`` both counts
-  restart at 0. The sample that restarts them has been counted.
+  window count rises by one, and when it is at least a nonzero
+  ``ATTACK_WINDOW`` both counts restart at 0. The sample that restarts them
+  has been counted. The window count is 16 bits and wraps.
 - The quiet count restarts at 0 on a loud sample and otherwise rises by one
-  (saturating at 65535). A release is due when it reaches ``RELEASE_QUIET``,
-  no attack is due, and the antenna's blocker flag is clear.
+  (saturating at 65535). A release is due when it is at least
+  ``RELEASE_QUIET``, no attack is due, and the antenna's blocker flag is
+  clear.
 - An attack is issued only if the index is above 0, a release only if it is
   below 15, and a step of size 0 is never issued. A due attack that issues
   nothing restarts the near-clip and window counts, so that the antenna can
@@ -321,13 +329,13 @@ After a command an antenna issues nothing until its step has landed, and at
 the landing beat its near-clip, window and quiet counts restart: the landing
 sample is the first one counted.
 
-The blocker flags that the detectors use change at strobes only. At the
-strobe of symbol ``n`` they take the flags of symbol ``n - 2`` if that symbol
-was classified, else they keep their value, and the strobe beat itself uses
-the new flags. The first strobe after a core reset is not counted by the
-detectors, because every antenna is pending from it. If the classification of symbol
-``n - 2`` ends after the strobe of symbol ``n``, the flags change when it
-ends. They are all clear after a core reset.
+The blocker flags that the detectors use change at strobes, and otherwise
+only when a late classification ends. At the strobe of symbol ``n`` they take
+the flags of symbol ``n - 2`` if its classification has ended, else they keep
+their value, and the strobe beat itself uses the new flags. A classification
+of symbol ``n`` that ends after the strobe of symbol ``n + 2`` sets the flags
+when it ends, however many strobes have come since. The flags are all clear
+after a core reset.
 
 Core reset and calibration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -348,20 +356,68 @@ beats in PRB order with ``exp_valid``, ``exp_data`` and ``exp_last`` held
 until ``exp_ready`` is high at an edge. Beat ``b`` holds PRB ``2b`` in bits
 31:0 and PRB ``2b+1`` in bits 63:32, antenna ``a`` in bits ``4a+3:4a`` of its
 half. The last beat (``exp_last``) holds PRB 272 in bits 31:0 and the
-symbol's count in bits 63:32, so the consumer can tell which symbol a table
-belongs to and whether one was lost.
+symbol's 32-bit count in bits 63:32, so the consumer can tell which symbol a
+table belongs to and whether one was lost. The count is the symbol's own for
+any number of strobes after its body sample 4095: the detectors note the
+count of each symbol at its body sample 4095, and the table takes it from
+there. At most one symbol is between its body sample 4095 and its table,
+since the next complete symbol ends at least 4,097 beats later.
 
 When ``SUM_VIEW`` is set, the table carries group sums in place of
 exponents, for bring-up and test: the 4 bits of PRB ``r`` and antenna ``a``
 are bits ``4q+3:4q`` of the sum code ``P`` of group ``r + 34``, with ``q``
-the symbol count modulo 4, so four consecutive symbols show every bit of
+the symbol's count modulo 4, so four consecutive symbols show every bit of
 every PRB sum. Classification, history and flags are unchanged by it.
 
-A table is sent from about 9,600 cycles after its symbol's body sample 4095
-(limit 12,000 with ``exp_ready`` high). If the previous table has not been
-read out when a new table is about to be written, the new table is discarded
-whole, the old one is still sent complete, and the sticky flag
-``EXP_OVERRUN`` is set.
+The table below gives the cycles from a symbol's body sample 4095 to the
+first and the last beat of its table. The last beat is held to the limit
+(limit 12,000 at 122.88 Msps with ``exp_ready`` high). The time grows at a
+slower beat rate. Between frames the FFT flushes one slot per cycle, but
+once the next symbol's body starts it advances only with the samples, eight
+slots per beat, so the part of the drain left at the end of the CP takes
+longer when beats come further apart.
+The figures were measured with a CP of 128 samples, the next symbol
+following and ``exp_ready`` high, in a simulation of the RTL outside the
+testbench. When no beat follows the CP, the table comes at the figures of
+beats every 8 cycles whatever the spacing was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beats
+     - First beat of the table (cycles)
+     - Last beat of the table (cycles)
+   * - every 8 cycles
+     - 8,865
+     - 9,001
+   * - 8 and 9 cycles apart in turn
+     - 9,310
+     - 9,446
+   * - at 122.88 Msps (8 or 9 cycles, 8.647 on average)
+     - 9,440
+     - 9,576
+   * - every 9 cycles
+     - 9,747
+     - 9,883
+   * - every 10 cycles
+     - 10,597
+     - 10,733
+   * - every 11 cycles
+     - 11,412
+     - 11,548
+   * - every 12 cycles
+     - 12,197
+     - 12,333
+   * - every 16 cycles
+     - 15,017
+     - 15,153
+   * - every 24 cycles
+     - 19,105
+     - 19,241
+
+If the previous table has not been read out when a new table is about to be
+written, the new table is discarded whole, the old one is still sent
+complete, and the sticky flag ``EXP_OVERRUN`` is set.
 
 Register ring
 -------------
@@ -411,9 +467,28 @@ sticky flag ``WRITE_DROPPED``. ``COMMIT`` bit 2 alone clears
 reset, and shadow registers at a ring reset. ``FFT_SCALE`` is used from the
 next strobe on, so every window of a symbol has the same scaling.
 
+With the ``COMMIT`` write on ``ring_in`` in ring cycle 0, a read of
+``RING_STATUS`` returns ``COMMIT_PENDING`` set in ring cycles 1 to 4 and clear
+from ring cycle 5 on, or from ring cycle 6 on when the write comes in the
+first ring cycle in which ``COMMIT_PENDING`` reads clear after the previous
+commit. A core reset delays the copy until the core leaves reset, and
+``COMMIT_PENDING`` then clears at most 3 ring cycles plus 2 ``clk`` cycles
+after the edge at which the core accepts its first beat, if that is later.
+
 Status registers are read from a snapshot of the core's status, taken in one
 core cycle and renewed continuously, so every field of a read comes from the
-same core cycle and is at most about 200 ns old.
+same core cycle. That cycle ended less than 8 ring cycles before the end of
+the ring cycle in which the read is on ``ring_in``. The ring cycle counts of
+this document hold for every ``ring_clk`` period of 10 ns or more.
+
+They also hold when ``ring_clk`` stops, with the stopped time counted into
+one ring cycle. A status read that is on ``ring_in`` in one of the first 8
+ring cycles after the clock restarts (those that end at its first 8 rising
+edges) can therefore return a snapshot taken before or just as the clock
+stopped, however long the stop lasted. Every read from the 9th ring cycle on
+returns a snapshot taken after the restart. A read in the first ring cycle
+after the restart still shows ``CORE_IN_RESET`` as it was when the clock
+stopped.
 
 .. list-table::
    :header-rows: 1
@@ -500,7 +575,7 @@ same core cycle and is at most about 200 ns old.
      - ``LANDING``
      - RW
      - 0x0020
-     - bits 7:0 ``offset``
+     - bits 7:0, the landing sample; values above 127 act as 127
    * - 0x017
      - ``MIN_LEAD``
      - RW
@@ -591,6 +666,19 @@ verification document gives them.
        other way round
      - ``ring_registers``
      - commit during traffic
+   * - commit copy against a beat in the detectors
+     - that beat may use the old or the new value of each detector setting,
+       and every later beat uses the new ones
+     - none at the exact cycle
+     - none; the outcome is read from the RTL
+   * - commit copy while a symbol is classified
+     - the symbol's classification and table use the ``JAM_DELTA``,
+       ``HIST_SHIFT``, ``BLOCK_LEVEL``, ``EXP_BASE``, ``JAM_BOOST`` and
+       ``SUM_VIEW`` that the active registers hold in the cycle before its
+       classification starts, once its fourth window has been added to the
+       group sums; a later copy applies from the next symbol
+     - none at the exact cycle
+     - none; the outcome is read from the RTL
    * - status read during an update
      - returns the last complete snapshot, and all its fields are from one
        core cycle
@@ -681,22 +769,39 @@ Resets
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - the ring pipeline (words in flight are lost), shadow registers, the
-       ring side of the commit and snapshot handshakes, ``WRITE_DROPPED``
+       ring side of the commit and snapshot handshakes, ``WRITE_DROPPED``,
+       the snapshot, so that status reads in the first 3 ring cycles whose
+       words the ring accepts after the reset return the snapshot registers'
+       reset values, and reads from the 4th on a new snapshot (core out of
+       reset)
      - the core keeps its active registers and runs on; a commit whose copy
        has not begun is lost
 
 Both resets are asserted asynchronously at the pin and reach their logic
-through a two-flip-flop synchronizer, so each takes effect two edges of its
-clock after the pin changes. From the third rising edge after the pin falls
-to the second after it rises, the ports behind it accept nothing: beats,
-``exp_ready`` and ring words are ignored. The outputs of that domain are low
-from the fourth edge after the fall to the third after the rise. The
-exponent port's masks take the synchronizer's output directly, so
-``exp_valid`` and ``exp_last`` can already fall at the third edge; a beat
-withdrawn there was not taken, even if ``exp_ready`` was high. The first
-beat or ring word accepted is the one sampled at the third rising edge of
-its clock after the pin rises. With ``test_mode`` high both resets come
-straight from their pins, without the synchronizer.
+through a two-flip-flop synchronizer. The wire from the pin to the
+synchronizer may take up to 941 ps, and a change that reaches the first
+flip-flop close to an edge is taken at that edge or the next. Edges of the
+domain's clock are therefore counted from edge 0, the first rising edge at
+least 941 ps after the pin changes, and each window below starts and ends at
+the edge given or one edge earlier.
+
+From edge 2 after the pin falls to edge 1 after it rises, the ports behind
+the reset accept nothing: beats, ``exp_ready`` and ring words are ignored.
+``dout_valid`` and ``gcmd_valid`` in the core domain and ``ring_out_valid``
+in the ring domain are low from edge 3 after the fall to edge 2 after the
+rise. The exponent port's masks take the synchronizer's output directly, so
+``exp_valid`` and ``exp_last`` are low from edge 2 after the fall; a beat
+withdrawn there was not taken, even if ``exp_ready`` was high. A data bus
+has no meaning while its valid is low, and ``dout_data`` still carries beats
+for a few cycles of the window. An empty ring slot carries data 0 as at any
+other time. A beat or ring word sampled at edge 2 after the rise or later is
+accepted, so a first transfer sampled at least 941 ps plus two clock
+periods after the pin rises is never lost.
+
+With ``test_mode`` high both resets come straight from their pins, without
+the synchronizer, and are sampled as inputs of their own domain. Edge 0 is
+then the first edge that samples the pin's new level, every window above
+starts and ends two edges earlier, and no window is one edge early.
 
 At power-up both resets must be asserted, and ``ring_rst_n`` must have been
 low for its minimum length before ``rst_n`` rises. Until the ring reset has

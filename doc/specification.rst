@@ -244,7 +244,14 @@ frame phase from it, so frames may be separated by any number of slots and a
 frame that is cut short by the next start token corrupts only itself. A
 frame cut after more than 4,096 slots still leaves the FFT with its own start
 token and garbage bins, and one cut earlier leaves nothing, so the power unit
-drops the frames of abandoned symbols by their tag.
+drops the frames of abandoned symbols by their tag. A symbol's frames carry
+a 4-bit tag, which advances at a strobe only when the symbol that the strobe
+ends was transformed and is at least 448 samples long. A shorter symbol's
+only frame is overwritten in stage 1 (4,096 slots, 512 beats) by the next
+frame and never leaves the FFT, so the next symbol takes its tag. The frames
+that can still reach the power unit span at most about 5,200 beats, fewer
+than the 7,168 beats (16 x 448) that the tag needs to wrap, so no two of them
+share a tag.
 
 A single-port delay line gathers four (or two) samples into one write and
 reads each word once, with writes and reads on different slot phases. In the
@@ -293,9 +300,13 @@ After the last window of a symbol has been added, the classifier reads every
 word and writes zero to it in the following cycle, so the next symbol starts
 from zero. A clear pass writes zero to every word after a core reset and
 after a symbol is abandoned (interface specification, symbol timing) once
-any of its windows has been added. A symbol that completes while the
-classifier is still busy with the previous one cannot happen with a CP of
-128 samples or more; a shorter CP abandons the later symbol.
+any of its windows has been added. The classifier has finished with a
+complete symbol before the window 0 of a symbol whose strobe comes 128
+samples or more after that symbol's body sample 4095 reaches the power unit.
+A shorter CP abandons the later symbol, and a symbol whose strobe comes
+fewer than 128 samples after the last complete symbol's body sample 4095 can
+be abandoned as well, because its window 0 can reach the power unit while
+the classifier is still busy, and the power unit then drops it.
 
 Classification
 --------------

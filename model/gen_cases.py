@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import sys
+from functools import partial
 from pathlib import Path
 
 import numpy as np
@@ -197,6 +198,9 @@ def write_case(name, stream, config, mid=(), events=(), width=None, blockers=Non
 def describe(name, result, counts, size, verbose):
     tables = [count for count, _ in result.tables]
     print(f"{name}: {counts[0]} beats, {counts[2]} commands, tables {tables}, {size / 1e6:.2f} MB")
+    for count, strobe_beat, settled_beat in result.late_flags:
+        print(f"  flags of symbol {count} may come after the strobe at beat {strobe_beat}, "
+              f"up to beat {settled_beat}; BLOCKERS is not in the vectors")
     if not verbose:
         return
     for beat, word in result.commands:
@@ -355,6 +359,7 @@ def case_r2_tones(verbose):
 
 def case_r3_attack(verbose):
     offset = 200
+    landing = min(offset, pm.LANDING_LIMIT)
     symbols = [(pm.BODY, NR_CP)] * 3 + [(pm.BODY, 150), (1500, 0)]
     rng = np.random.default_rng(31)
     stream = Stream(64, symbols)
@@ -367,8 +372,8 @@ def case_r3_attack(verbose):
         for a in antennas:
             stream.signal[first:last, a] = clip_burst(rng, last - first)
 
-    # first landing (absolute command) at CP 1 sample 200
-    land = stream.at(0, pm.BODY + offset)
+    # first landing (absolute command) at CP 1 sample 127
+    land = stream.at(0, pm.BODY + landing)
 
     # attack on 0 to 3 and release on 4 to 6, due on the same beat
     trigger = land + 599
@@ -378,11 +383,11 @@ def case_r3_attack(verbose):
     # cp 0 in CP 2 on antenna 7, then all eight clip from its landing on
     cp2 = stream.at(1, pm.BODY)
     clips(cp2 + 17, cp2 + 21, [7])
-    clips(cp2 + offset, stream.at(2, pm.BODY + offset), range(8))
+    clips(cp2 + landing, stream.at(2, pm.BODY + landing), range(8))
 
     # antennas 0 to 3 keep clipping through CP 3 and stay loud to the end
     cp3 = stream.at(2, pm.BODY)
-    clips(cp3 + offset, stream.at(3, 0), range(4))
+    clips(cp3 + landing, stream.at(3, 0), range(4))
     clips(stream.at(4, 0), stream.beats, range(4))
 
     config = [
@@ -561,6 +566,59 @@ def case_scale_change(verbose):
     return write_case("scale_change", stream, config, mid=mid), verbose
 
 
+def case_short_cp_landing(verbose):
+    symbols = [(pm.BODY, 150)] * 3
+    stream = Stream(64, symbols)
+    stream.signal[:] = 0x0100
+
+    # near-clip at CP sample 100, where a step can no longer land in the same CP
+    stream.signal[stream.at(1, pm.BODY + 100), 0] = 0x5000
+    config = [
+        (A["ATTACK_THRESHOLD"], 0x4000),
+        (A["ATTACK_COUNT"], 1),
+        (A["STEPS"], 0x0C11),
+        (A["LANDING"], 200),
+        (A["MIN_LEAD"], 64),
+    ] + gain_table_writes()
+    return write_case("short_cp_landing", stream, config), verbose
+
+
+def case_strobe_burst(strobes, verbose):
+    # the stream ends 1,500 beats into the symbol after the burst, well after
+    # the table of symbol 3 is due
+    symbols = [(pm.BODY, 200)] * 3 + [(20, 0)] * strobes + [(1500, 0)]
+    stream, _, _ = traffic_stream(101, 64, symbols, blocker=())
+    config = traffic_config(ANTENNA_ENABLE=0, CLASSIFY=classify_reg(4, 2, 63))
+    return write_case(f"strobe_burst_{strobes}", stream, config), verbose
+
+
+def case_late_blockers(verbose):
+    # the stream ends 1,500 beats into symbol 9, once the table of symbol 8 is out
+    symbols = [(pm.BODY, SHORT_CP)] * 4 + [(200, 0)] * 2 + [(pm.BODY, SHORT_CP)] * 2 + [(1500, 0)]
+    rng = np.random.default_rng(111)
+    stream = Stream(64, symbols)
+    stream.signal[:] = noise(rng, stream.beats, 100)
+
+    # guard group 330 tone: antennas 0 to 3 in symbols 1 to 3, 4 to 7 in symbol 4
+    n = np.arange(stream.beats)
+    blocker = 8000 * np.exp(1j * 2 * np.pi * 480 * n / 1024)
+    for symbol, antennas in ((0, range(4)), (1, range(4)), (2, range(4)), (3, range(4, 8))):
+        span = slice(stream.starts[symbol], stream.starts[symbol + 1])
+        for a in antennas:
+            stream.signal[span, a] += blocker[span]
+    config = [(A["ATTACK_THRESHOLD"], 0x7FFF), (A["CLASSIFY"], 0x2134)]
+    blockers = [0x0F, 0x0F, 0x0F, 0xF0, 0x00, 0x00]
+    return write_case("late_blockers", stream, config, blockers=blockers), verbose
+
+
+def case_zero_cp(verbose):
+    # symbol 2 follows without a CP and is cut by the strobe at its body sample 1
+    symbols = [(pm.BODY, 0), (1, 0), (pm.BODY, SHORT_CP), (pm.BODY, 0)]
+    stream, _, _ = traffic_stream(121, 64, symbols, blocker=())
+    config = traffic_config(CLASSIFY=classify_reg(4, 2, 63))
+    return write_case("zero_cp", stream, config), verbose
+
+
 CASE_FUNCTIONS = {
     "workload": case_workload,
     "stalls": case_stalls,
@@ -572,6 +630,10 @@ CASE_FUNCTIONS = {
     "reset_ring": case_reset_ring,
     "strobe_errors": case_strobe_errors,
     "scale_change": case_scale_change,
+    "short_cp_landing": case_short_cp_landing,
+    "strobe_burst_17": partial(case_strobe_burst, 17),
+    "late_blockers": case_late_blockers,
+    "zero_cp": case_zero_cp,
 }
 
 

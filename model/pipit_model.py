@@ -8,6 +8,7 @@ ANTENNAS = 8
 BODY = 4096
 WINDOW = 1024
 MIN_CP = 128
+LANDING_LIMIT = MIN_CP - 1
 GROUPS = 341
 FIRST_PRB_GROUP = 34
 PRBS = 273
@@ -16,8 +17,8 @@ DEFAULT_RESET_INDEX = 12
 
 # Beats between a symbol's body sample 4095 and the latest end of its
 # classification and table readout. The model works in samples, so a core
-# reset or a blocker-flag change inside this span has no single answer and is
-# refused.
+# reset inside this span, or a release decided while the blocker flags may
+# still change, has no single answer and is refused.
 CLASSIFY_SPAN = 1400
 TABLE_SPAN = 2000
 
@@ -109,8 +110,8 @@ class Config:
         return (self.reg("STEPS") >> 8) & 0xF
 
     @property
-    def landing_offset(self):
-        return self.reg("LANDING") & 0xFF
+    def landing_sample(self):
+        return min(self.reg("LANDING") & 0xFF, LANDING_LIMIT)
 
     @property
     def min_lead(self):
@@ -399,6 +400,8 @@ class PipitModel:
         self.quiet = [0] * ANTENNAS
         self.blockers = 0
         self.previous_blockers = 0
+        self.unsettled = 0
+        self.unsettled_until = -1
         self.absolute_due = True
         self.calibrated = False
         self.history = np.zeros((GROUPS, ANTENNAS), dtype=np.int64)
@@ -420,6 +423,7 @@ class PipitModel:
         self.commands = []
         self.tables = []
         self.landings = []
+        self.late_flags = []
         self.symbol_log = []
         self.symbols = []
         self._core_reset(-TABLE_SPAN)
@@ -459,7 +463,7 @@ class PipitModel:
                     continue
                 if cp_start and step[0] > 0:
                     step[0] -= 1
-                if step[0] == 0 and (strobe or self.t == BODY + step[1]):
+                if step[0] == 0 and not strobe and self.t == BODY + step[1]:
                     self.index[a] = step[2]
                     self.pending[a] = None
                     self.near[a] = self.window[a] = self.quiet[a] = 0
@@ -506,6 +510,7 @@ class PipitModel:
         result.commands = self.commands
         result.tables = self.tables
         result.landings = self.landings
+        result.late_flags = self.late_flags
         result.gain_index = self.gain_index
         result.symbols = self.symbol_log
         return result
@@ -516,13 +521,17 @@ class PipitModel:
             return
         flags, complete_beat = earlier
         if beat - complete_beat < CLASSIFY_SPAN and flags != self.blockers:
-            raise AmbiguousCase(f"blocker flags of symbol {self.count - 2} change after strobe at beat {beat}")
+            # the flags change somewhere between this strobe and the end of
+            # the classification, so only a release decided in between is refused
+            self.unsettled = flags ^ self.blockers
+            self.unsettled_until = complete_beat + CLASSIFY_SPAN
+            self.late_flags.append((self.count - 2, beat, self.unsettled_until))
         self.previous_blockers = self.blockers
         self.blockers = flags
 
     def _issue_absolute(self, beat):
         config = self.config
-        offset = config.landing_offset
+        offset = config.landing_sample
         cp = choose_cp(0, offset, config.min_lead)
         for a in range(ANTENNAS):
             self.pending[a] = [cp, offset, config.reset_index, True]
@@ -532,6 +541,8 @@ class PipitModel:
     def _detect(self, beat, magnitude, strobe):
         config = self.config
         changed = self.blockers ^ self.previous_blockers if strobe else 0
+        if beat <= self.unsettled_until:
+            changed |= self.unsettled
         attack_mask = 0
         release_mask = 0
         for a in range(ANTENNAS):
@@ -551,7 +562,7 @@ class PipitModel:
                 self.quiet[a] = min(self.quiet[a] + 1, 0xFFFF)
             release = not attack and self.quiet[a] >= config.release_quiet and not (self.blockers >> a) & 1
             if (changed >> a) & 1 and not attack and self.quiet[a] >= config.release_quiet:
-                raise AmbiguousCase(f"release of antenna {a} at beat {beat} depends on the flags changing at its strobe")
+                raise AmbiguousCase(f"release of antenna {a} at beat {beat} depends on when the blocker flags change")
             if attack and max(0, self.index[a] - config.attack_step) != self.index[a]:
                 attack_mask |= 1 << a
             elif attack:
@@ -559,7 +570,7 @@ class PipitModel:
                 self.window[a] = 0
             elif release and min(15, self.index[a] + config.release_step) != self.index[a]:
                 release_mask |= 1 << a
-        offset = config.landing_offset
+        offset = config.landing_sample
         cp = choose_cp(self.t, offset, config.min_lead)
         if attack_mask:
             self.commands.append((beat, gain_command(attack_mask, config.attack_step, 0, 0, cp, offset)))

@@ -128,13 +128,13 @@ module pipit_agc
   logic beat_abandon;
   logic [SYMBOL_TAG_WIDTH-1:0] beat_tag;
   logic [31:0] symbol_count;
+  logic [31:0] complete_count;
   logic calibrated;
   logic spacing_error;
   logic symbol_abandoned;
   logic [4*ANTENNAS-1:0] gain_index;
   logic class_done_west;
   logic [ANTENNAS-1:0] class_blockers_west;
-  logic [SYMBOL_TAG_WIDTH-1:0] class_tag_west;
   logic [ANTENNAS-1:0] blockers;
 
   pipit_detect u_detect (
@@ -147,7 +147,6 @@ module pipit_agc
     .config_active     (config_active),
     .class_done        (class_done_west),
     .class_blockers    (class_blockers_west),
-    .class_tag         (class_tag_west),
     .gcmd_valid        (gcmd_valid),
     .gcmd_data         (gcmd_data),
     .beat_valid        (beat_valid),
@@ -159,6 +158,7 @@ module pipit_agc
     .beat_abandon      (beat_abandon),
     .beat_tag          (beat_tag),
     .symbol_count      (symbol_count),
+    .complete_count    (complete_count),
     .calibrated        (calibrated),
     .spacing_error     (spacing_error),
     .symbol_abandoned  (symbol_abandoned),
@@ -278,18 +278,17 @@ module pipit_agc
   logic [SYMBOL_TAG_WIDTH-1:0] feed_abandon_tag_east;
   logic feed_symbol_start_east;
   logic [SYMBOL_TAG_WIDTH-1:0] feed_symbol_tag_east;
-  logic [31:0] symbol_count_east;
+  logic [31:0] complete_count_east;
 
   pipit_station #(.WIDTH(2 + 2*SYMBOL_TAG_WIDTH + 32)) u_events_east (
     .clk (clk),
-    .d   ({feed_abandon & !rst, feed_abandon_tag, feed_symbol_start & !rst, feed_symbol_tag, symbol_count}),
-    .q   ({feed_abandon_east, feed_abandon_tag_east, feed_symbol_start_east, feed_symbol_tag_east, symbol_count_east})
+    .d   ({feed_abandon & !rst, feed_abandon_tag, feed_symbol_start & !rst, feed_symbol_tag, complete_count}),
+    .q   ({feed_abandon_east, feed_abandon_tag_east, feed_symbol_start_east, feed_symbol_tag_east, complete_count_east})
   );
 
   // power, classification and exponents
   logic pass_read;
   logic pass_first;
-  logic [SYMBOL_TAG_WIDTH-1:0] pass_tag;
   logic sum_valid;
   logic [63:0] sum_data;
   logic symbol_dropped;
@@ -309,7 +308,6 @@ module pipit_agc
     .feed_symbol_tag   (feed_symbol_tag_east),
     .pass_read         (pass_read),
     .pass_first        (pass_first),
-    .pass_tag          (pass_tag),
     .sum_valid         (sum_valid),
     .sum_data          (sum_data),
     .sticky_clear      (sticky_clear_east),
@@ -318,12 +316,10 @@ module pipit_agc
 
   logic class_done_east;
   logic [ANTENNAS-1:0] class_blockers_east;
-  logic [SYMBOL_TAG_WIDTH-1:0] class_tag_east;
   logic table_valid;
   logic table_first;
   logic table_last;
   logic [15:0] table_data;
-  logic [SYMBOL_TAG_WIDTH-1:0] table_tag;
 
   pipit_classify u_classify (
     .clk            (clk),
@@ -332,17 +328,15 @@ module pipit_agc
     .config_active  (config_east),
     .pass_read      (pass_read),
     .pass_first     (pass_first),
-    .pass_tag       (pass_tag),
+    .pass_quarter   (complete_count_east[1:0]),
     .sum_valid      (sum_valid),
     .sum_data       (sum_data),
     .class_done     (class_done_east),
     .class_blockers (class_blockers_east),
-    .class_tag      (class_tag_east),
     .table_valid    (table_valid),
     .table_first    (table_first),
     .table_last     (table_last),
-    .table_data     (table_data),
-    .table_tag      (table_tag)
+    .table_data     (table_data)
   );
 
   // the exponent port follows the synchronizer's own output, one cycle
@@ -362,8 +356,7 @@ module pipit_agc
     .table_first  (table_first),
     .table_last   (table_last),
     .table_data   (table_data),
-    .table_tag    (table_tag),
-    .symbol_count (symbol_count_east),
+    .complete_count (complete_count_east),
     .exp_valid    (exponent_valid),
     .exp_last     (exponent_last),
     .exp_data     (exp_data),
@@ -376,10 +369,10 @@ module pipit_agc
   logic symbol_dropped_west;
   logic exp_overrun_west;
 
-  pipit_station #(.WIDTH(3 + ANTENNAS + SYMBOL_TAG_WIDTH)) u_class_west (
+  pipit_station #(.WIDTH(3 + ANTENNAS)) u_class_west (
     .clk (clk),
-    .d   ({class_done_east & !rst_east, class_blockers_east, class_tag_east, exp_overrun, symbol_dropped}),
-    .q   ({class_done_west, class_blockers_west, class_tag_west, exp_overrun_west, symbol_dropped_west})
+    .d   ({class_done_east & !rst_east, class_blockers_east, exp_overrun, symbol_dropped}),
+    .q   ({class_done_west, class_blockers_west, exp_overrun_west, symbol_dropped_west})
   );
 
   // status snapshot source

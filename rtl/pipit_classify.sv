@@ -9,19 +9,17 @@ module pipit_classify
 
   input  logic pass_read,
   input  logic pass_first,
-  input  logic [SYMBOL_TAG_WIDTH-1:0] pass_tag,
+  input  logic [1:0] pass_quarter,
   input  logic sum_valid,
   input  logic [63:0] sum_data,
 
   output logic class_done,
   output logic [ANTENNAS-1:0] class_blockers,
-  output logic [SYMBOL_TAG_WIDTH-1:0] class_tag,
 
   output logic table_valid,
   output logic table_first,
   output logic table_last,
-  output logic [15:0] table_data,
-  output logic [SYMBOL_TAG_WIDTH-1:0] table_tag
+  output logic [15:0] table_data
 );
 
   localparam int FIRST_PRB_WORD = 2 * FIRST_PRB_GROUP;
@@ -75,6 +73,7 @@ module pipit_classify
 
   logic [3:0][3:0][5:0] sum_exponents;
   logic [1:0][3:0][5:0] history_exponents;
+  logic [1:0] quarter;
   logic [1:0][15:0] nibbles;
   word_flags_t [1:0] delayed_flags;
   logic [3:0][5:0] neighbour;
@@ -123,7 +122,7 @@ module pipit_classify
       exp_base <= '0;
       jam_boost <= '0;
       sum_view <= 1'b0;
-      table_tag <= '0;
+      quarter <= '0;
     end else if (pass_first) begin
       jam_delta <= config_active.jam_delta;
       hist_shift <= config_active.hist_shift;
@@ -131,7 +130,7 @@ module pipit_classify
       exp_base <= config_active.exp_base;
       jam_boost <= config_active.jam_boost;
       sum_view <= config_active.sum_view;
-      table_tag <= pass_tag;
+      quarter <= pass_quarter;
     end
   end
 
@@ -286,7 +285,7 @@ module pipit_classify
   always_ff @(posedge pass_clk) begin
     if (sum_valid) begin
       for (int lane = 0; lane < 4; lane++) begin
-        nibbles[0][4*lane +: 4] <= 4'(sum_lanes[lane] >> (4 * table_tag[1:0]));
+        nibbles[0][4*lane +: 4] <= 4'(sum_lanes[lane] >> (4 * quarter));
       end
       sum_exponents <= {sum_exponents[2:0], sum_exponent};
       history_exponents <= {history_exponents[0], history_exponent};
@@ -362,13 +361,11 @@ module pipit_classify
     if (rst) begin
       class_done <= 1'b0;
       class_blockers <= '0;
-      class_tag <= '0;
       history_valid <= 1'b0;
     end else begin
       class_done <= s4_valid & s4_last;
       if (s4_valid & s4_last) begin
         class_blockers <= blockers;
-        class_tag <= table_tag;
         history_valid <= 1'b1;
       end
     end

@@ -12,7 +12,6 @@ module pipit_detect
 
   input  logic class_done,
   input  logic [ANTENNAS-1:0] class_blockers,
-  input  logic [SYMBOL_TAG_WIDTH-1:0] class_tag,
   input  logic sticky_clear,
 
   output logic gcmd_valid,
@@ -28,6 +27,7 @@ module pipit_detect
   output logic [SYMBOL_TAG_WIDTH-1:0] beat_tag,
 
   output logic [31:0] symbol_count,
+  output logic [31:0] complete_count,
   output logic calibrated,
   output logic spacing_error,
   output logic symbol_abandoned,
@@ -111,6 +111,41 @@ module pipit_detect
     end
   end
 
+  // symbol tag
+  // A symbol shorter than 448 samples has only its first frame in the fft, and the next
+  // frame overwrites it in the first stage (4096 slots), so it never comes out and the next
+  // symbol takes its tag. Tags then advance at most once per 448 samples, and no frame
+  // that can still reach the power unit is 16 advances old.
+  logic [SYMBOL_TAG_WIDTH-1:0] tag;
+  logic [SYMBOL_TAG_WIDTH-1:0] tag_next;
+
+  assign tag_next = (symbol_transformed & next_time >= 13'd448) ? tag + 1'b1 : tag;
+
+  always_ff @(posedge clk) begin
+    if (reset_delayed) begin
+      tag <= '0;
+    end
+    else if (strobe_accept) begin
+      tag <= tag_next;
+    end
+  end
+
+  // complete symbols
+  // a table or classification result belongs to the last symbol that completed, since the
+  // next one completes at least 4097 beats later
+  logic symbol_complete;
+
+  assign symbol_complete = beat_timed & !in_strobe & symbol_transformed & next_time == 13'd4095;
+
+  always_ff @(posedge clk) begin
+    if (reset_delayed) begin
+      complete_count <= 32'd0;
+    end
+    else if (symbol_complete) begin
+      complete_count <= count;
+    end
+  end
+
   // the strobe arrives late from the pins, so it only selects the result
   logic [12:0] next_time_plus;
 
@@ -136,12 +171,16 @@ module pipit_detect
   logic lead_ok;
   logic [1:0] beat_cp;
 
+  logic [7:0] landing_offset;
+
+  // every legal cp has a sample 127
+  assign landing_offset = config_active.landing_offset[7] ? 8'd127 : config_active.landing_offset;
   assign min_lead = (config_active.min_lead == 12'd0) ? 12'd1 : config_active.min_lead;
-  assign lead = 14'sd4096 + $signed({6'd0, config_active.landing_offset}) - $signed({1'b0, next_time});
+  assign lead = 14'sd4096 + $signed({6'd0, landing_offset}) - $signed({1'b0, next_time});
 
   always_ff @(posedge clk) begin
     lead_next <= lead >= $signed({2'b00, min_lead});
-    lead_offset <= config_active.landing_offset;
+    lead_offset <= landing_offset;
   end
 
   assign lead_ok = in_strobe | lead_next;
@@ -187,12 +226,12 @@ module pipit_detect
       if (in_strobe) begin
         beat_body <= strobe_accept & !short_cp;
         beat_window_start <= strobe_accept & !short_cp;
-        beat_tag <= count[3:0] + 4'd1;
+        beat_tag <= tag_next;
       end
       else begin
         beat_body <= beat_timed & symbol_transformed & next_in_body;
         beat_window_start <= beat_timed & symbol_transformed & next_in_body & next_window_start;
-        beat_tag <= count[3:0];
+        beat_tag <= tag;
       end
       beat_abandon <= early_strobe & symbol_transformed;
     end
@@ -352,52 +391,69 @@ module pipit_detect
   end
 
   // blocker flags
-  // results wait in one entry per tag parity until the strobe two symbols on,
-  // because after a long cp the next symbol's result can arrive first
+  // A result is taken at the second strobe after its symbol completed, or when it ends if
+  // that strobe has passed. After a long cp the next symbol's result can be held as well,
+  // so two entries wait, each with the strobes it still needs.
+  logic [1:0] strobes_since;
+  logic [1:0] strobes_seen;
+  logic late;
   logic [1:0] held_valid;
-  logic [SYMBOL_TAG_WIDTH-1:0] held_tag [2];
+  logic [1:0] held_strobes [2];
   logic [ANTENNAS-1:0] held_flags [2];
-  logic [SYMBOL_TAG_WIDTH-1:0] due_tag;
-  logic [SYMBOL_TAG_WIDTH-1:0] late_tag;
-  logic held_due;
+  logic [1:0] held_due;
+  logic held_slot;
 
-  assign due_tag = count[3:0] - 4'd1;
-  assign late_tag = count[3:0] - 4'd2;
-  assign held_due = held_valid[due_tag[0]] & held_tag[due_tag[0]] == due_tag;
+  assign strobes_seen = strobes_since + {1'b0, strobe_accept};
+  assign late = strobes_seen[1];
+  assign held_slot = held_valid[0];
+
+  always_ff @(posedge clk) begin
+    if (reset_delayed | symbol_complete) begin
+      strobes_since <= 2'd0;
+    end
+    else if (strobe_accept & !strobes_since[1]) begin
+      strobes_since <= strobes_since + 2'd1;
+    end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_held
+    assign held_due[e] = strobe_accept & held_valid[e] & held_strobes[e] == 2'd1;
+
+    always_ff @(posedge clk) begin
+      if (reset_delayed) begin
+        held_valid[e] <= 1'b0;
+      end
+      else if (class_done & !late & held_slot == 1'(e)) begin
+        held_valid[e] <= 1'b1;
+      end
+      else if (held_due[e]) begin
+        held_valid[e] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (class_done & !late & held_slot == 1'(e)) begin
+        held_strobes[e] <= 2'd2 - strobes_seen;
+        held_flags[e] <= class_blockers;
+      end
+      else if (strobe_accept) begin
+        held_strobes[e] <= held_strobes[e] - 2'd1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset_delayed) begin
       blockers <= '0;
     end
-    else if (strobe_accept & held_due) begin
-      blockers <= held_flags[due_tag[0]];
+    else if (held_due[0]) begin
+      blockers <= held_flags[0];
     end
-    else if (strobe_accept & class_done & class_tag == due_tag) begin
+    else if (held_due[1]) begin
+      blockers <= held_flags[1];
+    end
+    else if (class_done & late) begin
       blockers <= class_blockers;
-    end
-    else if (class_done & class_tag == late_tag) begin
-      blockers <= class_blockers;
-    end
-  end
-
-  for (genvar p = 0; p < 2; p++) begin : g_held
-    always_ff @(posedge clk) begin
-      if (reset_delayed) begin
-        held_valid[p] <= 1'b0;
-      end
-      else if (class_done & class_tag[0] == 1'(p)) begin
-        held_valid[p] <= 1'b1;
-      end
-      else if (strobe_accept & due_tag[0] == 1'(p)) begin
-        held_valid[p] <= 1'b0;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (class_done & class_tag[0] == 1'(p)) begin
-        held_tag[p] <= class_tag;
-        held_flags[p] <= class_blockers;
-      end
     end
   end
 

@@ -79,7 +79,9 @@ module pipit_detect_antenna (
   end
 
   // landing
-  assign landing = beat_timed & pending & (beat_strobe ? (cp_left == 2'd0) : land_at_offset);
+  // a strobe never lands a step, so a step whose cp ends before its sample
+  // waits for that sample of a later cp
+  assign landing = beat_timed & pending & !beat_strobe & land_at_offset;
 
   always_ff @(posedge clk) begin
     land_at_offset <= pending & (cp_left == 2'd0 | (cp_left == 2'd1 & next_time == 13'd4096)) & next_time == {5'b10000, offset};

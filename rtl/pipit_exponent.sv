@@ -9,8 +9,7 @@ module pipit_exponent
   input  logic table_first,
   input  logic table_last,
   input  logic [15:0] table_data,
-  input  logic [SYMBOL_TAG_WIDTH-1:0] table_tag,
-  input  logic [31:0] symbol_count,
+  input  logic [31:0] complete_count,
 
   output logic exp_valid,
   output logic exp_last,
@@ -27,7 +26,6 @@ module pipit_exponent
   logic readout_enable;
 
   logic [31:0] count_input;
-  logic [3:0] count_offset;
   logic table_pending;
   logic table_start;
   logic table_discard;
@@ -83,7 +81,7 @@ module pipit_exponent
   assign table_discard = table_valid & table_first & table_pending;
 
   always_ff @(posedge clk) begin
-    count_input <= symbol_count;
+    count_input <= complete_count;
     if (rst)
       exp_overrun <= 1'b0;
     else if (table_discard)
@@ -91,9 +89,6 @@ module pipit_exponent
     else if (sticky_clear)
       exp_overrun <= 1'b0;
   end
-
-  // full count, the latest one whose low bits equal the tag
-  assign count_offset = count_input[3:0] - table_tag;
 
   // assembly of 16 chunks per table word, one-hot position
   assign chunk = table_first ? 16'd1 : chunk_next;
@@ -113,7 +108,7 @@ module pipit_exponent
       write_last <= chunk_load & table_last;
       if (table_start) begin
         writing <= ~table_last;
-        table_count <= count_input - {28'd0, count_offset};
+        table_count <= count_input;
       end else if (chunk_load & table_last) begin
         writing <= 1'b0;
       end

@@ -166,19 +166,25 @@ module pipit_feed
   end
 
   // symbol events to the power unit
+  logic [SYMBOL_TAG_WIDTH-1:0] current_tag;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       feed_abandon <= 1'b0;
       feed_symbol_start <= 1'b0;
       feed_abandon_tag <= '0;
       feed_symbol_tag <= '0;
+      current_tag <= '0;
     end
     else begin
       feed_abandon <= comp_valid & comp_strobe & comp_abandon;
       feed_symbol_start <= beat_in & comp_strobe;
       if (comp_valid & comp_strobe) begin
-        feed_abandon_tag <= comp_tag - 4'd1;
+        feed_abandon_tag <= current_tag;
         feed_symbol_tag <= comp_tag;
+      end
+      if (comp_valid) begin
+        current_tag <= comp_tag;
       end
     end
   end

@@ -18,7 +18,6 @@ module pipit_power
 
   output logic pass_read,
   output logic pass_first,
-  output logic [SYMBOL_TAG_WIDTH-1:0] pass_tag,
   output logic sum_valid,
   output logic [63:0] sum_data,
 
@@ -48,7 +47,6 @@ module pipit_power
   logic [SYMBOL_TAG_WIDTH-1:0] symbol_tag;
   logic [1:0] next_window;
   logic complete_pending;
-  logic [SYMBOL_TAG_WIDTH-1:0] complete_tag;
   logic clear_pending;
   logic clear_active;
   logic [6:0] clear_address;
@@ -196,16 +194,17 @@ module pipit_power
   end
 
   // abandoned symbols by tag
+  // a symbol that takes the tag of the one that its strobe abandons starts clear
   always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++) begin
       if (rst)
+        abandoned[i] <= 1'b0;
+      else if (feed_symbol_start & (feed_symbol_tag == 4'(i)))
         abandoned[i] <= 1'b0;
       else if (feed_abandon & (feed_abandon_tag == 4'(i)))
         abandoned[i] <= 1'b1;
       else if (start_drop & (frame_tag == 4'(i)))
         abandoned[i] <= 1'b1;
-      else if (feed_symbol_start & (feed_symbol_tag == 4'(i)))
-        abandoned[i] <= 1'b0;
     end
   end
 
@@ -242,10 +241,8 @@ module pipit_power
   always_ff @(posedge clk) begin
     if (rst) begin
       complete_pending <= 1'b0;
-      complete_tag <= '0;
     end else if (frame_end & (next_window == 2'd3) & ~open_abandon) begin
       complete_pending <= 1'b1;
-      complete_tag <= symbol_tag;
     end else if (pipeline_empty & ~clear_active) begin
       complete_pending <= 1'b0;
     end
@@ -256,12 +253,10 @@ module pipit_power
       pass_active <= 1'b0;
       pass_macro <= '0;
       pass_address <= '0;
-      pass_tag <= '0;
     end else if (complete_pending & pipeline_empty & ~clear_active) begin
       pass_active <= 1'b1;
       pass_macro <= '0;
       pass_address <= '0;
-      pass_tag <= complete_tag;
     end else if (pass_active) begin
       if ((pass_macro == 3'(LAST_MACRO)) & (pass_address == 7'(LAST_ADDRESS)))
         pass_active <= 1'b0;

@@ -9,6 +9,7 @@ module pipit_tb;
   localparam int MAX_LINES = 1024;
   localparam int BODY = 4096;
   localparam int MIN_CP = 128;
+  localparam int LANDING_LIMIT = 127;
   localparam int BEAT_LATENCY = 10;
   localparam int BEAT_LIMIT = 14;
   localparam int GAIN_LIMIT = 5;
@@ -538,6 +539,7 @@ module pipit_tb;
   bit spacing_expected;
   bit absolute_due;
   longint sample_4095_edge [int];
+  longint strobe_edge [int];
 
   bit [7:0] afe_known;
   int afe_index [8];
@@ -562,6 +564,7 @@ module pipit_tb;
   int accepted_beats;
   longint last_accept_edge;
   longint presented_edge;
+  int last_beat_t;
 
   function automatic void core_models_reset(bit index_known);
     stream_timing = 0;
@@ -571,6 +574,7 @@ module pipit_tb;
     spacing_expected = 0;
     absolute_due = 1;
     sample_4095_edge.delete();
+    strobe_edge.delete();
     afe_known = index_known ? 8'hFF : 8'h00;
     afe_pending = 0;
     afe_calibrated = 0;
@@ -613,8 +617,8 @@ module pipit_tb;
     end
   endfunction
 
-  function automatic void afe_land(int a, bit at_strobe);
-    if (!at_strobe && accepted_beats - 1 - afe_trigger[a] < active_min_lead)
+  function automatic void afe_land(int a);
+    if (accepted_beats - 1 - afe_trigger[a] < active_min_lead)
       fail($sformatf("step of antenna %0d lands %0d samples after its trigger, MIN_LEAD is %0d", a, accepted_beats - 1 - afe_trigger[a], active_min_lead));
     if (afe_absolute[a]) begin
       afe_index[a] = afe_value[a];
@@ -641,6 +645,7 @@ module pipit_tb;
       stream_timing = 1;
       stream_t = 0;
       symbol_count++;
+      strobe_edge[symbol_count] = clock_edge;
     end else if (stream_timing) begin
       stream_t++;
     end
@@ -649,19 +654,12 @@ module pipit_tb;
       latest_4095_edge = clock_edge;
     end
     for (int a = 0; a < 8; a++) begin
-      if (afe_pending[a]) begin
-        if (strobe) begin
-          if (afe_cp[a] == 0) begin
-            afe_land(a, 1);
-            landing[a] = 1;
-          end
-        end else if (stream_timing) begin
-          if (stream_t == BODY && afe_cp[a] > 0)
-            afe_cp[a]--;
-          if (afe_cp[a] == 0 && stream_t >= BODY && stream_t - BODY == afe_offset[a]) begin
-            afe_land(a, 0);
-            landing[a] = 1;
-          end
+      if (afe_pending[a] && !strobe && stream_timing) begin
+        if (stream_t == BODY && afe_cp[a] > 0)
+          afe_cp[a]--;
+        if (afe_cp[a] == 0 && stream_t >= BODY && stream_t - BODY == afe_offset[a]) begin
+          afe_land(a);
+          landing[a] = 1;
         end
       end
     end
@@ -679,6 +677,8 @@ module pipit_tb;
     bit [7:0] afe_known;
     logic [95:0] afe_factor;
     bit [7:0] landing;
+    int t;
+    bit strobe;
     bit straddle;
     logic [95:0] old_factor;
     logic [95:0] new_factor;
@@ -734,6 +734,9 @@ module pipit_tb;
       record.index = index;
       record.din = data;
       record.landing = stream_beat(strobe, clock_edge);
+      record.t = stream_t;
+      record.strobe = strobe;
+      last_beat_t = stream_t;
       record.afe_known = afe_known;
       record.check = !model_expectation;
       record.straddle = straddle_on;
@@ -889,7 +892,39 @@ module pipit_tb;
       straddle_mixed++;
   endfunction
 
+  // short_cp_landing: antenna 0 carries a constant sample, so its dout shows
+  // the beat on which the step from RESET_INDEX to the index below lands
+  bit landing_watch;
+  int watch_trigger;
+  bit watch_landed;
+
+  function automatic void watch_landing(beat_t head);
+    logic [31:0] old_view;
+    logic [31:0] new_view;
+    int sample;
+    int lead;
+    if (head.din[15:0] == 16'h5000 && watch_trigger < 0)
+      watch_trigger = head.index;
+    if (watch_trigger < 0 || watch_landed || active_reset_index == 0)
+      return;
+    old_view = compensate_antenna(head.din[31:0], active_table[active_reset_index]);
+    new_view = compensate_antenna(head.din[31:0], active_table[active_reset_index - 1]);
+    if (dout_data[31:0] != new_view || new_view == old_view)
+      return;
+    watch_landed = 1;
+    sample = landing_sample(active_landing);
+    lead = head.index - watch_trigger;
+    if (head.strobe)
+      fail($sformatf("the step of antenna 0 landed on the strobe beat %0d, %0d samples after its trigger, not on CP sample %0d of a later CP", head.index, lead, sample));
+    else if (head.t != BODY + sample)
+      fail($sformatf("the step of antenna 0 landed on beat %0d at t = %0d, not on CP sample %0d (t = %0d)", head.index, head.t, sample, BODY + sample));
+    if (lead < active_min_lead)
+      fail($sformatf("the step of antenna 0 landed %0d samples after its trigger, MIN_LEAD is %0d", lead, active_min_lead));
+  endfunction
+
   function automatic void check_dout(beat_t head);
+    if (landing_watch)
+      watch_landing(head);
     if (head.straddle)
       check_straddle(head);
     if (head.check && dout_data != head.expected) begin
@@ -931,12 +966,24 @@ module pipit_tb;
   absolute_t absolute_q[$];
   int absolute_outcome;
 
+  function automatic int landing_sample(int landing);
+    return (landing > LANDING_LIMIT) ? LANDING_LIMIT : landing;
+  endfunction
+
+  function automatic int landing_cp(int t, int landing, int min_lead);
+    bit ahead;
+    ahead = BODY + landing_sample(landing) - t >= min_lead;
+    if (t < BODY)
+      return ahead ? 1 : 2;
+    return ahead ? 0 : 1;
+  endfunction
+
   function automatic logic [31:0] absolute_command(int reset_index, int landing);
     logic [31:0] command;
     command = 32'h0000_20FF;
     command[11:8] = reset_index[3:0];
-    command[15:14] = 2'd1;
-    command[23:16] = landing[7:0];
+    command[15:14] = 2'(landing_cp(0, landing, 1));
+    command[23:16] = 8'(landing_sample(landing));
     return command;
   endfunction
 
@@ -961,6 +1008,18 @@ module pipit_tb;
     absolute_q.push_back(entry);
   endfunction
 
+  // the trigger is the last accepted beat, because the next one is at least
+  // 8 cycles after it and the command at most 5
+  function automatic void check_landing_fields(logic [31:0] command);
+    int sample;
+    int cp;
+    sample = landing_sample(active_landing);
+    cp = landing_cp(last_beat_t, active_landing, active_min_lead);
+    if (int'(command[23:16]) != sample || int'(command[15:14]) != cp)
+      fail($sformatf("gain command 0x%08h has offset %0d and cp %0d, the landing rule gives offset %0d and cp %0d for its trigger at t = %0d",
+                     command, command[23:16], command[15:14], sample, cp, last_beat_t));
+  endfunction
+
   always @(negedge clk) begin
     longint clock_edge;
     int latency;
@@ -977,6 +1036,7 @@ module pipit_tb;
         end
       end
       if (gcmd_valid && checks_on) begin
+        check_landing_fields(gcmd_data);
         if (gcmds_seen >= gcmds_expected)
           fail($sformatf("unexpected gain command 0x%08h", gcmd_data));
         else begin
@@ -1035,6 +1095,8 @@ module pipit_tb;
   int tables_expected;
   int tables_seen;
   bit exp_by_count;
+  bit exp_overrun;
+  longint optional_count;
   logic [63:0] exp_buffer [TABLE_BEATS];
   int exp_beats;
   bit exp_hold;
@@ -1045,6 +1107,7 @@ module pipit_tb;
   longint gap_start[$];
   longint gap_end[$];
   int exp_limit_skipped;
+  int overdue_reported;
 
   always @(negedge clk) begin
     longint clock_edge;
@@ -1068,8 +1131,31 @@ module pipit_tb;
         exp_stalls++;
       if (take)
         exp_take(clock_edge);
+      if (checks_on && vector_commands && !exp_by_count && exp_beats == 0)
+        check_table_due(clock_edge);
     end
   end
+
+  // the next table in order, still missing when its latency limit has
+  // passed; the FFT drains at the sample rate, so a gap in the beats, also
+  // the one after the last beat, puts the table out of this check
+  function automatic void check_table_due(longint clock_edge);
+    longint count;
+    longint complete_edge;
+    if (tables_seen >= tables_expected || overdue_reported == tables_seen + 1)
+      return;
+    count = longint'(exp_mem[tables_seen*TABLE_BEATS + TABLE_BEATS - 1][63:32]);
+    if (!sample_4095_edge.exists(count))
+      return;
+    complete_edge = sample_4095_edge[count];
+    if (clock_edge <= complete_edge + EXP_LIMIT + exp_stalls || clock_edge - last_accept_edge > 9)
+      return;
+    for (int g = 0; g < gap_start.size(); g++)
+      if (gap_end[g] > complete_edge && gap_start[g] < clock_edge)
+        return;
+    overdue_reported = tables_seen + 1;
+    fail($sformatf("exponent table of symbol %0d missing %0d cycles after its body sample 4095", count, EXP_LIMIT));
+  endfunction
 
   function automatic void exp_take(longint clock_edge);
     if (exp_beats >= TABLE_BEATS) begin
@@ -1112,6 +1198,8 @@ module pipit_tb;
     end
     tables_seen++;
     delivered_counts.push_back(count);
+    if (table_index >= 0 && exp_buffer[TABLE_BEATS-1][63:32] != exp_mem[table_index*TABLE_BEATS + TABLE_BEATS - 1][63:32])
+      fail($sformatf("exponent table %0d carries symbol count %0d in its last beat, expected %0d", table_index, count, exp_mem[table_index*TABLE_BEATS + TABLE_BEATS - 1][63:32]));
     if (table_index >= 0) begin
       for (int i = 0; i < TABLE_BEATS; i++)
         if (exp_buffer[i] != exp_mem[table_index*TABLE_BEATS + i]) begin
@@ -1408,13 +1496,28 @@ module pipit_tb;
     watchdog_cycles = cycle + 200000 + 16 * longint'(beats_expected);
     vector_commands = 1;
     model_expectation = 0;
-    exp_by_count = (name == "r5_overrun");
-    ready_mode = (name == "workload") ? 0 : (name == "r5_overrun") ? 2 : 1;
+    exp_overrun = (name == "r5_overrun");
+    exp_by_count = exp_overrun || name == "zero_cp";
+    optional_count = (name == "zero_cp") ? 3 : -1;
+    blockers_watch = (name == "late_blockers");
+    landing_watch = (name == "short_cp_landing");
+    ready_mode = (name == "workload" || name.substr(0, 11) == "strobe_burst") ? 0 : (name == "r5_overrun") ? 2 : 1;
     random_strobe_idle = (name != "workload");
     spacing_mode = (name == "workload") ? 0 : (name == "stalls") ? 2 : (name == "strobe_errors") ? 3 : 1;
     core_models_reset(0);
     initial_reset();
     apply_config();
+    watch_trigger = -1;
+    watch_landed = 0;
+    if (blockers_watch) begin
+      blockers_stop = 0;
+      blockers_running = 1;
+      blocker_read_edge.delete();
+      blocker_read_value.delete();
+      fork
+        blockers_reader();
+      join_none
+    end
 
     event_index = 0;
     mid_index = 0;
@@ -1492,6 +1595,111 @@ module pipit_tb;
     finish_vectors(name, injected);
   endtask
 
+  // late_blockers: BLOCKERS is read back to back over the ring. A read shows
+  // the core status of some cycle between SNAPSHOT_LAG cycles before its
+  // sample edge and READ_LEAD cycles after it
+  localparam int SNAPSHOT_LAG = 400;
+  localparam int READ_LEAD = 64;
+  localparam logic [7:0] FLAGS_BEFORE = 8'h0F;
+  localparam logic [7:0] FLAGS_LATE = 8'hF0;
+  localparam logic [7:0] FLAGS_AFTER = 8'h00;
+  bit blockers_watch;
+  bit blockers_stop;
+  bit blockers_running;
+  longint blocker_read_edge [$];
+  logic [7:0] blocker_read_value [$];
+
+  task automatic blockers_reader();
+    int id;
+    logic [15:0] value;
+    bit lost;
+    while (!blockers_stop) begin
+      ring_send(ring_word(OP_READ, 0, REG_BLOCKERS, 16'h0000), 1, 0, id);
+      ring_wait(id, value, lost);
+      if (!lost && ring_sample_time.exists(id)) begin
+        blocker_read_edge.push_back(longint'($floor(ring_sample_time[id] / period_ns)));
+        blocker_read_value.push_back(value[7:0]);
+      end
+      ring_sample_time.delete(id);
+    end
+    blockers_running = 0;
+  endtask
+
+  // the flags of symbol 4 come at the strobe of symbol 6 or, if its
+  // classification ends later, when it ends. The strobes of symbols 7 and 8
+  // find no classified symbol and keep them, and the strobe of symbol 9
+  // takes those of symbol 7. A change is placed only as closely as the
+  // classification limit of 12,000 cycles allows
+  function automatic void check_late_blockers();
+    longint strobe_3;
+    longint strobe_6;
+    longint strobe_9;
+    longint settled;
+    bit late_seen;
+    bit stale_reported;
+    longint first_late;
+    int reads [4];
+    if (!strobe_edge.exists(3) || !strobe_edge.exists(6) || !strobe_edge.exists(9) || !sample_4095_edge.exists(4)) begin
+      fail("late_blockers: the stream does not reach the strobe of symbol 9");
+      return;
+    end
+    strobe_3 = strobe_edge[3];
+    strobe_6 = strobe_edge[6];
+    strobe_9 = strobe_edge[9];
+    settled = sample_4095_edge[4] + EXP_LIMIT;
+    late_seen = 0;
+    stale_reported = 0;
+    for (int r = 0; r < 4; r++)
+      reads[r] = 0;
+    foreach (blocker_read_edge[i]) begin
+      longint earliest;
+      longint latest;
+      logic [7:0] value;
+      earliest = blocker_read_edge[i] - SNAPSHOT_LAG;
+      latest = blocker_read_edge[i] + READ_LEAD;
+      value = blocker_read_value[i];
+      if (earliest < strobe_3)
+        continue;
+      if (latest < strobe_6) begin
+        reads[0]++;
+        if (value != FLAGS_BEFORE)
+          fail($sformatf("BLOCKERS reads 0x%02h at cycle %0d, expected 0x%02h from the strobe of symbol 3 to that of symbol 6", value, blocker_read_edge[i], FLAGS_BEFORE));
+      end else if (earliest >= strobe_9) begin
+        reads[3]++;
+        if (value != FLAGS_AFTER)
+          fail($sformatf("BLOCKERS reads 0x%02h at cycle %0d, after the strobe of symbol 9 it holds symbol 7's flags 0x%02h", value, blocker_read_edge[i], FLAGS_AFTER));
+      end else if (latest < strobe_9) begin
+        reads[earliest > settled ? 2 : 1]++;
+        if (value == FLAGS_LATE) begin
+          if (!late_seen)
+            first_late = blocker_read_edge[i];
+          late_seen = 1;
+        end else if (value != FLAGS_BEFORE) begin
+          fail($sformatf("BLOCKERS reads 0x%02h at cycle %0d, between the strobes of symbols 6 and 9", value, blocker_read_edge[i]));
+        end else if (late_seen) begin
+          fail($sformatf("BLOCKERS reads 0x%02h again at cycle %0d, after symbol 4's flags 0x%02h were in use", value, blocker_read_edge[i], FLAGS_LATE));
+        end else if (earliest > settled && !stale_reported) begin
+          stale_reported = 1;
+          fail($sformatf("BLOCKERS still reads symbol 3's flags 0x%02h at cycle %0d, %0d cycles after body sample 4095 of symbol 4, whose flags 0x%02h must be in use from the end of its classification to the strobe of symbol 9",
+                         value, blocker_read_edge[i], blocker_read_edge[i] - sample_4095_edge[4], FLAGS_LATE));
+        end
+      end else if (value != FLAGS_LATE && value != FLAGS_AFTER) begin
+        fail($sformatf("BLOCKERS reads 0x%02h at cycle %0d, at the strobe of symbol 9", value, blocker_read_edge[i]));
+      end
+    end
+    if (!late_seen)
+      fail($sformatf("BLOCKERS never read symbol 4's flags 0x%02h between the strobes of symbols 6 and 9", FLAGS_LATE));
+    else
+      $display("late_blockers: first read of 0x%02h at cycle %0d, %0d cycles after body sample 4095 of symbol 4; strobes of symbols 6, 7 and 8 at %0d, %0d and %0d",
+               FLAGS_LATE, first_late, first_late - sample_4095_edge[4], strobe_6 - sample_4095_edge[4],
+               strobe_edge[7] - sample_4095_edge[4], strobe_edge[8] - sample_4095_edge[4]);
+    for (int r = 0; r < 4; r++)
+      if (reads[r] == 0)
+        fail($sformatf("late_blockers: no BLOCKERS read in span %0d of 4", r));
+    $display("late_blockers: %0d BLOCKERS reads, %0d before the strobe of symbol 6, %0d and %0d before and after the classification limit of symbol 4, %0d after the strobe of symbol 9",
+             blocker_read_edge.size(), reads[0], reads[1], reads[2], reads[3]);
+  endfunction
+
   task automatic finish_vectors(string name, int injected);
     longint deadline;
     longint quiet_until;
@@ -1523,12 +1731,27 @@ module pipit_tb;
       fail($sformatf("%0d of %0d gain commands missing at the end", gcmds_expected - gcmds_seen, gcmds_expected));
     if (!exp_by_count && tables_seen < tables_expected)
       fail($sformatf("%0d of %0d exponent tables delivered", tables_seen, tables_expected));
-    if (exp_by_count) begin
+    if (exp_overrun) begin
       if (tables_expected > 0 && (delivered_counts.size() == 0
           || delivered_counts[$] != longint'(exp_mem[tables_expected*TABLE_BEATS - 1][63:32])))
         fail("the last exponent table was not delivered after exp_ready was released");
       if (tables_seen >= tables_expected)
         fail("no exponent table was discarded while exp_ready was held low");
+    end
+    if (exp_by_count && !exp_overrun) begin
+      for (int j = 0; j < tables_expected; j++) begin
+        longint count;
+        bit delivered;
+        count = longint'(exp_mem[j*TABLE_BEATS + TABLE_BEATS - 1][63:32]);
+        delivered = 0;
+        foreach (delivered_counts[k])
+          if (delivered_counts[k] == count)
+            delivered = 1;
+        if (!delivered && count == optional_count)
+          $display("note: no exponent table of symbol %0d, which may be dropped", count);
+        else if (!delivered)
+          fail($sformatf("exponent table of symbol %0d missing at the end", count));
+      end
     end
 
     quiet_until = cycle + 500;
@@ -1537,6 +1760,15 @@ module pipit_tb;
     while (cycle < quiet_until)
       @(negedge clk);
 
+    if (landing_watch && !watch_landed)
+      fail(watch_trigger < 0 ? "no trigger beat on antenna 0" : "the step of antenna 0 never landed");
+    if (blockers_watch) begin
+      blockers_stop = 1;
+      while (blockers_running)
+        @(negedge clk);
+      check_late_blockers();
+    end
+
     // status over the ring
     ring_read(REG_RING_STATUS, value);
     if (value != 16'h0000)
@@ -1544,7 +1776,7 @@ module pipit_tb;
     ring_read(REG_CORE_STATUS, value);
     if (value[0] != (afe_calibrated == 8'hFF))
       fail($sformatf("CALIBRATED reads %0d", value[0]));
-    if (value[1] != exp_by_count)
+    if (value[1] != exp_overrun)
       fail($sformatf("EXP_OVERRUN reads %0d", value[1]));
     if (value[2] != spacing_expected)
       fail($sformatf("SPACING_ERROR reads %0d, expected %0d", value[2], spacing_expected));
@@ -1757,6 +1989,7 @@ module pipit_tb;
     gap_start.delete();
     gap_end.delete();
     exp_limit_skipped = 0;
+    overdue_reported = 0;
     afe_landings = 0;
     afe_recalibrations = 0;
     ready_release = 0;
@@ -2261,6 +2494,7 @@ module pipit_tb;
   // main
 
   string next_name;
+  string then_list;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -2305,6 +2539,13 @@ module pipit_tb;
     exp_hold = 0;
     exp_stalls = 0;
     exp_limit_skipped = 0;
+    overdue_reported = 0;
+    last_beat_t = 0;
+    landing_watch = 0;
+    blockers_watch = 0;
+    blockers_running = 0;
+    optional_count = -1;
+    exp_overrun = 0;
     afe_landings = 0;
     afe_recalibrations = 0;
     ring_reset_busy = 0;
@@ -2335,16 +2576,28 @@ module pipit_tb;
     core_models_reset(0);
     $display("run %s, seed %0d, clk %0.3f ns", test_name, seed, period_ns);
     case (test_name)
-      "workload", "stalls", "r2_tones", "r3_attack", "r4_fullscale", "r5_overrun",
-      "reset_core", "reset_ring", "strobe_errors", "scale_change", "history": run_vectors(test_name);
       "ring_registers": run_ring_registers();
       "reset_sweep": run_reset_sweep();
-      default: fail({"unknown test ", test_name});
+      default: run_vectors(test_name);
     endcase
-    if ($value$plusargs("then=%s", next_name)) begin
-      $display("run %s, after %s", next_name, test_name);
-      next_case();
-      run_vectors(next_name);
+
+    // +then= names further vector cases, separated by commas
+    if ($value$plusargs("then=%s", then_list)) begin
+      string previous;
+      previous = test_name;
+      then_list = {then_list, ","};
+      next_name = "";
+      for (int i = 0; i < then_list.len(); i++) begin
+        if (then_list[i] != ",") begin
+          next_name = {next_name, then_list.substr(i, i)};
+        end else if (next_name.len() > 0) begin
+          $display("run %s, after %s", next_name, previous);
+          next_case();
+          run_vectors(next_name);
+          previous = next_name;
+          next_name = "";
+        end
+      end
     end
     finish_run();
   end

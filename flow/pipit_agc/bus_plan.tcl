@@ -15,12 +15,12 @@ set bus_stations {
 }
 
 # Registers that launch a bus across the partition and are fed from their own band stand in a column like a
-# station. Left free, the placer pulled 28 of the 32 symbol counter flops to the events station in the east
-# band, and the status snapshot then crossed the partition twice (run agc-r4). With the counter held, the feed's
-# event registers went east instead.
+# station. Left free, the placer pulls them to the station at the far end, and their inputs then cross the
+# partition as well (run agc-r4 moved 28 of 32 count flops east). With one register held, the feed's event
+# registers went east instead, so they are held too.
 # register                  anchor          centre y (um)
 set bus_sources {
-  u_detect/symbol_count     partition_west  14.0
+  u_detect/complete_count   partition_west  14.0
   u_feed/feed_abandon       partition_west  20.0
   u_feed/feed_abandon_tag   partition_west  20.0
   u_feed/feed_symbol_start  partition_west  20.0
@@ -37,7 +37,7 @@ set bus_routes {
   configuration     u_ring                           u_config_east                      26    M6-M7   1       clk
   symbol_events     {u_feed u_detect}                u_events_east                      42    M6-M7   1       clk
   classification    {u_classify u_exponent u_power u_reset_east}
-                                                     u_class_west                       16    M6-M7   1       clk
+                                                     u_class_west                       12    M6-M7   1       clk
   core_reset        u_core_reset                     u_reset_east                       1     M6-M7   1       clk
   core_reset_direct u_core_reset                     {u_reset_west u_detect u_fft u_dout_west u_dout_east
                                                       u_events_east u_exponent exp_valid exp_last}
@@ -52,6 +52,6 @@ set bus_routes {
   events_east       u_events_east                    {u_power u_exponent}               42    M4-M5   1       clk
   configuration_east u_config_east                   {u_power u_classify u_exponent}    26    M4-M5   1       clk
   core_reset_east   u_reset_east                     {u_power u_classify u_exponent}    1     M4-M5   1       clk
-  group_sums        u_power                          u_classify                         71    M4-M5   1       clk
-  exponent_table    u_classify                       u_exponent                         23    M4-M5   1       clk
+  group_sums        u_power                          u_classify                         67    M4-M5   1       clk
+  exponent_table    u_classify                       u_exponent                         19    M4-M5   1       clk
 }

@@ -396,8 +396,46 @@ proc keep_crossings_from_repair {{plan 1}} {
     }
     puts "repair_design: [llength $nets] planned nets across the partition left out"
     if {[llength $nets]} { set_dont_touch $nets }
+    set widths [planned_widths $block]
     ::repair_design_with_crossings {*}$args
     if {[llength $nets]} { unset_dont_touch $nets }
+    reseat_planned_cells $block $widths
+  }
+}
+
+proc planned_widths {block} {
+  set widths {}
+  foreach inst [$block getInsts] {
+    if {[regexp {(^|/)cross_[0-9]+(_far)?[0-9]*$} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+      dict set widths [$inst getName] [[$inst getMaster] getWidth]
+    }
+  }
+  return $widths
+}
+
+# Repair may size up a far repeater, which grows from its origin at the row's end into the row's end cap, and
+# legalization leaves a FIRM cell where it is (DPL-0033 at the clock-tree stage). Such a cell stands again on
+# its own row with its new width.
+proc reseat_planned_cells {block widths} {
+  set boxes [partition_boxes $block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $widths $name] || [[$inst getMaster] getWidth] == [dict get $widths $name]} continue
+    lassign [$inst getLocation] x y
+    set home ""
+    foreach row [$block getRows] {
+      set bb [$row getBBox]
+      if {[$bb yMin] == $y && $x >= [$bb xMin] && $x < [$bb xMax]} { set home $row; break }
+    }
+    if {$home eq ""} { error "reseat_planned_cells: no row holds $name" }
+    set side east
+    foreach box $boxes {
+      if {$x < [$box xMin]} { set side west }
+    }
+    $inst setPlacementStatus PLACED
+    set spans [row_fixed_spans $block]
+    stand_on_lane $inst $home $side spans
+    puts "reseat_planned_cells: $name stands again on [$home getName] as [[$inst getMaster] getName]"
   }
 }
 
