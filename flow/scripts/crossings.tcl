@@ -396,47 +396,62 @@ proc keep_crossings_from_repair {{plan 1}} {
     }
     puts "repair_design: [llength $nets] planned nets across the partition left out"
     if {[llength $nets]} { set_dont_touch $nets }
-    set widths [planned_widths $block]
     ::repair_design_with_crossings {*}$args
     if {[llength $nets]} { unset_dont_touch $nets }
-    reseat_planned_cells $block $widths
+    reseat_planned_cells $block
   }
 }
 
-proc planned_widths {block} {
-  set widths {}
-  foreach inst [$block getInsts] {
-    if {[regexp {(^|/)cross_[0-9]+(_far)?[0-9]*$} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
-      dict set widths [$inst getName] [[$inst getMaster] getWidth]
-    }
-  }
-  return $widths
-}
-
-# Repair may size up a far repeater, which grows from its origin at the row's end into the row's end cap, and
+# Repair may size up a planned cell, which grows from its origin at the row's end into the row's end cap, and
 # legalization leaves a FIRM cell where it is (DPL-0033 at the clock-tree stage). Such a cell stands again on
 # its own row with its new width.
-proc reseat_planned_cells {block widths} {
-  set boxes [partition_boxes $block]
+proc reseat_planned_cells {block} {
+  set planned {}
+  set spans {}
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $widths $name] || [[$inst getMaster] getWidth] == [dict get $widths $name]} continue
-    lassign [$inst getLocation] x y
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set bb [$inst getBBox]
+    dict lappend spans [$bb yMin] [list [$bb xMin] [$bb xMax] $inst]
+    if {[regexp {(^|/)cross_[0-9]+(_far)?[0-9]*$} [$inst getName]]} { lappend planned $inst }
+  }
+  set rows {}
+  foreach row [$block getRows] { dict lappend rows [[$row getBBox] yMin] $row }
+  set boxes [partition_boxes $block]
+  set moved 0
+  foreach inst $planned {
+    set bb [$inst getBBox]
+    set y [$bb yMin]
     set home ""
-    foreach row [$block getRows] {
-      set bb [$row getBBox]
-      if {[$bb yMin] == $y && $x >= [$bb xMin] && $x < [$bb xMax]} { set home $row; break }
+    foreach row [expr {[dict exists $rows $y] ? [dict get $rows $y] : {}}] {
+      set box [$row getBBox]
+      if {[$bb xMin] >= [$box xMin] && [$bb xMin] < [$box xMax]} { set home $row }
     }
-    if {$home eq ""} { error "reseat_planned_cells: no row holds $name" }
+    if {$home eq ""} { error "reseat_planned_cells: no row holds [$inst getName]" }
+    set clash [expr {[$bb xMax] > [[$home getBBox] xMax]}]
+    foreach span [dict get $spans $y] {
+      lassign $span low high other
+      if {$other ne $inst && [$bb xMin] < $high && [$bb xMax] > $low} { set clash 1 }
+    }
+    if {!$clash} continue
     set side east
     foreach box $boxes {
-      if {$x < [$box xMin]} { set side west }
+      if {[$bb xMin] < [$box xMin]} { set side west }
     }
+    set others {}
+    foreach span [dict get $spans $y] {
+      lassign $span low high other
+      if {$other ne $inst} { lappend others [list $low $high $other] }
+    }
+    dict set spans $y $others
     $inst setPlacementStatus PLACED
-    set spans [row_fixed_spans $block]
-    stand_on_lane $inst $home $side spans
-    puts "reseat_planned_cells: $name stands again on [$home getName] as [[$inst getMaster] getName]"
+    set free [dict create $y [lmap span $others {lrange $span 0 1}]]
+    stand_on_lane $inst $home $side free
+    set box [$inst getBBox]
+    dict lappend spans $y [list [$box xMin] [$box xMax] $inst]
+    puts "reseat_planned_cells: [$inst getName] stands again on [$home getName] as [[$inst getMaster] getName]"
+    incr moved
   }
+  return $moved
 }
 
 # Straight guides for the nets in lanes

@@ -10,6 +10,12 @@ source [file dirname [info script]]/cts_steps.tcl
 # the repair of the design rules leaves the nets across the partition to their plan (crossings.tcl)
 source [file dirname [info script]]/crossings.tcl
 keep_crossings_from_repair
+# every legalization first stands again a planned cell that a repair has sized up
+rename cts_legalize cts_legalize_common
+proc cts_legalize {} {
+  reseat_planned_cells [ord::get_db_block]
+  cts_legalize_common
+}
 load_stage $build/stitched.odb
 set block [ord::get_db_block]
 
