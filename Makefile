@@ -10,7 +10,8 @@ OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 STAGES = floorplan scan tapcell pdn place
 
-.PHONY: all synth place views ci-flow check-floorplan check-floorplan-bad $(STAGES) FORCE
+.PHONY: all synth place views ci-flow check-floorplan check-floorplan-bad check-floorplan-pdn-pipit_agc check-floorplan-final \
+        check-floorplan-top-bad $(STAGES) FORCE
 .NOTPARALLEL:
 all: place
 
@@ -278,6 +279,19 @@ check-floorplan: check-floorplan-pipit_fft
 check-floorplan-%: build/%/placed.odb
 	$(call stage_env,$*) $(OPENROAD) scripts/check_floorplan.tcl
 
+# the top before placement, on its power grid database: settings, macros, pins, supplies, scan flops and the
+# keep-outs of the station columns
+check-floorplan-pdn-pipit_agc: build/pipit_agc/pdn.odb
+	$(call stage_env,pipit_agc) CHECK_ODB=$< CHECK_STAGE=pdn $(OPENROAD) scripts/check_floorplan.tcl
+
+# both levels on their final databases; the top counts the partition's final cells in its utilization
+check-floorplan-final: $(CHECK_FFT_ODB) $(CHECK_AGC_ODB)
+	status=0; \
+	$(call stage_env,pipit_fft) CHECK_ODB=$(CHECK_FFT_ODB) $(CHECK_OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	$(call stage_env,pipit_agc) CHECK_ODB=$(CHECK_AGC_ODB) CHECK_PARTITION_ODB=$(CHECK_FFT_ODB) $(CHECK_OPENROAD) \
+	  scripts/check_floorplan.tcl || status=1; \
+	exit $$status
+
 # a placed partition with a turned macro, a flop that is not a scan flop and a pin on the wrong edge;
 # the check must fail on it and name all three
 check-floorplan-bad: build/pipit_fft/placed.odb
@@ -289,6 +303,20 @@ check-floorplan-bad: build/pipit_fft/placed.odb
 	grep -q "^FAIL macro .* is turned R180" build/flow/floorplan_bad/check.log
 	grep -q "^FAIL flop .* is not a scan flop" build/flow/floorplan_bad/check.log
 	grep -q "^FAIL pin fft_in_start is not on the left edge" build/flow/floorplan_bad/check.log
+
+# the top before placement with its dout pins on the north edge, a history macro turned R180, an accumulator
+# mirrored and the routing layers raised to M8; the check must fail on it and name all four
+check-floorplan-top-bad: build/pipit_agc/pdn.odb
+	mkdir -p build/flow/floorplan_top_bad
+	$(call stage_env,pipit_agc) BAD_SOURCE=$< BAD_ODB=build/flow/floorplan_top_bad/pdn.odb $(OPENROAD) \
+	  tests/cases/floorplan_top_bad/make_bad.tcl > build/flow/floorplan_top_bad/make_bad.log 2>&1
+	! $(call stage_env,pipit_agc) MAX_ROUTING_LAYER=M8 CHECK_ODB=build/flow/floorplan_top_bad/pdn.odb CHECK_STAGE=pdn \
+	  $(OPENROAD) scripts/check_floorplan.tcl > build/flow/floorplan_top_bad/check.log 2>&1
+	grep "^FAIL" build/flow/floorplan_top_bad/check.log | grep -v "^FAIL pin dout_"
+	test "$$(grep -c '^FAIL pin dout_.* is not on the right edge' build/flow/floorplan_top_bad/check.log)" = 257
+	grep -q "^FAIL layers: the flow routes up to M8, the plan to M7" build/flow/floorplan_top_bad/check.log
+	grep -q "^FAIL macro .* is turned R180" build/flow/floorplan_top_bad/check.log
+	grep -q "^FAIL macro .* has its pins on its east side, away from the accumulator channel" build/flow/floorplan_top_bad/check.log
 
 # continuous integration: testbench, mutants, the partition through placement and the early checks
 ci:
@@ -320,7 +348,8 @@ signoff-%: build/signoff_%.verdict
 
 # sign-off: both levels to GDS, the command at each level, then the project's own checks; every step runs,
 # and the target fails if any failed
-SIGNOFF_CHECKS = check-scan-shift check-four-state check-slvt check-utilization check-flat-timing check-bus-plan
+SIGNOFF_CHECKS = check-scan-shift check-four-state check-slvt check-utilization check-flat-timing check-bus-plan \
+                 check-floorplan-final
 signoff:
 	$(MAKE) final-pipit_fft
 	$(MAKE) views

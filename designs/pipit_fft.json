@@ -64,15 +64,15 @@
     "instance": "dut.u_fft",
     "plusargs": [
       "+test=workload",
-      "+test=stalls",
+      "+test=stalls +then=zero_cp",
       "+test=r2_tones +then=history",
-      "+test=r3_attack",
+      "+test=r3_attack +then=short_cp_landing",
       "+test=r4_fullscale",
       "+test=r5_overrun",
       "+test=reset_core",
-      "+test=reset_ring",
+      "+test=reset_ring +then=late_blockers",
       "+test=strobe_errors",
-      "+test=scale_change",
+      "+test=scale_change +then=strobe_burst_17",
       "+test=ring_registers",
       "+test=reset_sweep"
     ]

@@ -115,13 +115,15 @@ inverter. The ring exit also holds its reset gates and their buffers.
 
 A register that launches a bus across the partition and is fed from its own
 band can stand in a column of its own, built like a station from its flops
-alone (``bus_sources`` in the plan). The detectors' symbol counter feeds the
-``symbol_events`` bus and the status snapshot. Left free, the placer pulled
-28 of its 32 flops to the events station in the east band, and 12 bits of
-the snapshot then crossed the partition and came back over it on M6 (run
-agc-r4). With the counter held, the feed's event registers went east in its
-place and took two nets of ``feed_input`` over the partition, so they stand
-in columns too.
+alone (``bus_sources`` in the plan). The detectors' register of the last
+complete symbol's count feeds the ``symbol_events`` bus from the symbol
+counter, which also feeds the status snapshot. Left free, such a register
+follows its far loads: in run agc-r4, when the counter fed the bus itself,
+the placer pulled 28 of its 32 flops to the events station in the east
+band, and 12 bits of the snapshot then crossed the partition and came back
+over it on M6. With the register held, the feed's event registers went east
+in its place and took two nets of ``feed_input`` over the partition, so they
+stand in columns too.
 
 .. list-table::
    :header-rows: 1
@@ -464,9 +466,53 @@ far end.
 On a routed database every bus net must carry a wire. Each wire segment is
 measured along its centre line, by layer. Over the partition, taken as its
 outline less 0.5 um so that the access to its edge pins does not count,
-every segment and every via must lie on the bus's layers. The line gives the
-routed length, its share on the planned layers and the length over the
-partition. A database without signal wires fails as not routed, unless
+every segment and every via must lie on the bus's layers. Everywhere else a
+net may run off the bus's layers only as far as its pins need to reach the
+lower planned layer, and a bus fails if any of its nets runs further. The
+line gives the routed length, its share on the planned layers, the length
+off them against the pin access of all its nets, and the length over the
+partition. A failing line names the net that exceeds its pin access most.
+
+A pin on routing layer p reaches the lower planned layer L through a stack
+of vias, with a wire on each layer from p + 1 to L - 1 that joins the via
+below to the via above. The via above stands on the nearest track of the
+next layer, at most one pitch away, and the wire must also meet the layer's
+minimum area. The allowance of a layer is therefore the larger of the next
+layer's pitch and the minimum area divided by the width, less the width,
+since the check measures centre lines. The pin layer is the lowest routing
+layer of the pin's shapes. Standard cells have their pins on M1, and the
+SRAMs, the partition and the top's side pins are on M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Next layer's pitch (um)
+     - Minimum area over width, less width (um)
+     - Allowance (um)
+   * - M2
+     - 0.036
+     - 0.019
+     - 0.036
+   * - M3
+     - 0.048
+     - 0.019
+     - 0.048
+   * - M4
+     - 0.048
+     - 0.059
+     - 0.059
+   * - M5
+     - 0.064
+     - 0.059
+     - 0.064
+
+A cell pin may therefore spend 0.084 um below M4 and 0.207 um below M6, and
+a pin on M4 0.064 um below M6. A net's allowance is the sum over its pins,
+repeaters included. Pin access never needs more than that, so a net that
+runs any longer off its layers is routed off its plan.
+
+A database without signal wires fails as not routed, unless
 ``BUS_PLAN_PLACED=1`` asks for the placement part alone, in which case each
 bus line and the last line say that the layer part was not run.
 ``BUS_PLAN_NETS`` names a file to which the check writes every bus net, one
@@ -488,6 +534,12 @@ a line after its bus.
      - placed, with one flop of ``u_config_east`` moved 30 um east
      - must fail on that station alone, and the full check must fail on the
        placed database as not routed
+   * - ``check-bus-plan-layers-bad``
+     - final (``BUS_PLAN_ROUTED``), with every net of ``exponent_table``
+       moved onto M4 and M5 except its longest, which is moved down to M2
+       and M3
+     - must fail on ``exponent_table`` with that net alone beyond pin
+       access
 
 Known limits
 ------------
@@ -499,8 +551,8 @@ Known limits
   station and its long wire runs inside the ring unit, where the check does
   not look. The check does not check the source columns' sites.
 - The router is given no layer pair. Only the partition's blockage keeps the
-  crossings on M6 and M7, and the check enforces the layers over the
-  partition only. The share on the planned layers elsewhere is reported, not
-  checked.
+  crossings on M6 and M7 over it. In the bands the router may take any
+  layer from M2 up, so a bus within a band, or the end of a crossing, can
+  run on M2 and M3, and the check then fails.
 - In a station the inverters sort before the flops, so a flop can stand up
   to 35 um from its own inverter.

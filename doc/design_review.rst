@@ -74,7 +74,9 @@ that shows the fix; runs are those of the top-level testbench
      - minor
      - Two columns of three along the partition edge, pins facing a shared
        channel.
-     - floorplan check on the placed top
+     - accumulator columns in the floorplan check of the top, on its power
+       grid database in continuous integration and its final database in
+       sign-off
    * - R8
      - The macro-read-to-butterfly path comes to about 900 ps with a 16:1
        word and bank select.

@@ -534,3 +534,97 @@ Layers
    * - M8, M9
      - not used
      - supply mesh only, supply pins on M9
+
+Check
+-----
+
+``scripts/check_floorplan.tcl`` holds one level's database and its flow
+settings to this plan. It prints a line for each failure, starting with
+``FAIL``, and ends with the level's name and ``passes``, or with an error
+that gives the number of failures. A missing database is an error, and so
+is a missing partition database at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Partition
+     - Top
+   * - highest routing layer of the flow
+     - M5
+     - M7
+   * - macro keep-out of the flow and of the placed cells
+     - 1.08 um
+     - 1.08 um
+   * - utilization after placement
+     - 40 to 75%
+     - 53 to 59%
+   * - supply pins
+     - on M5
+     - on M9
+   * - pin edges
+     - as in the pin table
+     - as in the pin table
+   * - accumulator columns
+     -
+     - two columns of three
+
+Every macro must be fixed, unturned or mirrored (R0 or MY), inside the
+core, with its origin on the 48 nm M4 track grid in y, and clear of every
+other macro. No placed cell other than a tap may lie within a keep-out.
+Every signal pin must lie on its planned edge at or below the highest
+routing layer, every pin pattern of the plan must match a pin, and the
+level must have supply pins. Every flop must be a scan flop whose scan
+enable comes from ``scan_en`` through buffers only.
+
+Utilization counts every cell, tap and macro over the core, without fill
+and decaps. At the top the partition counts by its own cells and macros,
+which the check reads from the partition's database
+(``CHECK_PARTITION_ODB``, by default its placed database).
+
+At the top the six accumulator macros must stand in two columns of three.
+The west column must stand within one keep-out of the partition's
+east edge, the channel between the columns must be at least two keep-outs
+wide, and the signal pins of each macro must lie on its side that faces the
+channel (by their mean x). Macros in a third column fail with the count of
+each column, and a macro mirrored the wrong way fails with its name.
+
+Continuous integration does not place the top, so it checks the top on its
+power grid database (``CHECK_STAGE=pdn``). There the
+macros, pins, supplies, taps and station columns are placed, and every flop
+is already a scan flop, but the other cells are not yet placed. The
+keep-outs are then checked for the placed cells, and the line gives the
+number not yet placed. Utilization is held to its ceiling alone, because
+placement still adds the tie cells of the scan inputs and the repair
+buffers, and its floor is judged on the final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Database
+     - Run in
+   * - ``check-floorplan``
+     - placed partition
+     - continuous integration
+   * - ``check-floorplan-bad``
+     - placed partition with a macro turned R180, a flop that is not a scan
+       flop and ``fft_in_start`` on the north edge; must fail and name all
+       three
+     - continuous integration
+   * - ``check-floorplan-pdn-pipit_agc``
+     - top after the power grid stage
+     - continuous integration
+   * - ``check-floorplan-top-bad``
+     - top after the power grid stage with the ``dout_*`` pins on the north
+       edge, a history macro turned R180, an east accumulator mirrored and
+       the routing layers raised to M8; must fail and name all four
+     - continuous integration
+   * - ``check-floorplan-final``
+     - final partition (``CHECK_FFT_ODB``) and final top
+       (``CHECK_AGC_ODB``)
+     - ``make signoff``
+
+The keep-outs of the top's placed cells and its utilization floor are
+therefore checked only in ``make signoff``, or on a placed top with
+``make check-floorplan-pipit_agc``.

@@ -257,8 +257,11 @@ Buses at the pins
 -----------------
 
 The bus plan (Pipit-AGC bus plan, which goes with the hand-off as it
-stands) covers every bus longer than a quarter of the long side, and its
-check passed on the routes of run agc-1.2. Three of its buses reach the
+stands) covers every bus longer than a quarter of the long side. Its check
+passed on the routes of run agc-1.2 when it judged a bus's layers only over
+the partition. Judged along the whole bus, no bus keeps to its layers on a
+globally routed top, because the flow holds only the nets across the
+partition to theirs. Three of its buses reach the
 pins: ``ring_entry`` from ``ring_in_valid`` and ``ring_in_data`` to the ring
 on M4 and M5, ``reset_input`` from ``rst_n`` to the core reset synchronizer
 on M6 and M7, and ``core_reset_direct``, whose loads include the masks of

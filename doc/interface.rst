@@ -204,7 +204,7 @@ Symbol timing
 
 The block counts samples from the last strobe: the strobe beat is body sample
 0 and the count ``t`` rises by one at each accepted beat, saturating at
-65,535, so a long CP never gives a second CP start. Samples 0 to 4095
+8,191, so a long CP never gives a second CP start. Samples 0 to 4095
 are the body. A CP starts at the beat with ``t = 4096``, and that beat and
 the following beats up to the next strobe are CP samples, CP sample
 ``c = t - 4096``. A symbol is complete at its body sample 4095 whatever

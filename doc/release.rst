@@ -99,6 +99,7 @@ pending list has no row since.
        before the top's, since the top's tree is balanced to the
        partition's at SS
 
-The testbench's mutant draw at seed 2 catches 24 of 30 mutants at the top
-against a bar of 26. The six survivors change nothing at the ports
-("Verification", mutant results); the release draw passes at both levels.
+The release's testbench caught 24 of 30 mutants of the seed 2 draw at the
+top, against a bar of 26, and passed the release draw at both levels. One of
+the six survivors, the power unit's ``busy`` stuck at 0, shows at the ports
+after a CP shorter than 128 samples ("Verification", mutant results).

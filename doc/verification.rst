@@ -35,7 +35,9 @@ The model covers the whole datapath in the order of the data flow.
        CPs and the symbol count
    * - detectors
      - near-clip, window and quiet counts per antenna, attack and release
-       commands, clamping, lockout until landing, count restarts at the
+       commands, clamping, the landing sample ``min(LANDING, 127)`` in the
+       command and in the choice of ``cp``, landing on that CP sample and
+       never on a strobe beat, lockout until landing, count restarts at the
        landing sample, the absolute command at the first strobe after a core
        reset, blocker flags of symbol ``n - 2`` from the strobe of symbol
        ``n``
@@ -72,10 +74,15 @@ depend on one of them, and the generator is built so that none does.
    * - core reset shortly after a symbol completes
      - refused when it comes within 2,000 beats of that symbol's body sample
        4095, because its table may still be in flight
-   * - blocker flags of symbol ``n - 2`` that change after the strobe of
-       symbol ``n``
-     - refused when the strobe comes within 1,400 beats of the completion of
-       symbol ``n - 2`` and the flags would change
+   * - blocker flags of symbol ``n - 2`` that may change after the strobe
+       of symbol ``n``
+     - when the strobe comes within 1,400 beats of the completion of symbol
+       ``n - 2`` and the flags differ, the classification may end after the
+       strobe. The model takes the new flags at the strobe and refuses a case
+       in which a release of an antenna whose flag changes is decided
+       between the strobe and 1,400 beats after that completion. The
+       generator prints this span for every case that has one, and the
+       vectors hold no ``BLOCKERS`` value.
    * - release decided on the strobe beat at which the flags change
      - the model uses the new flags from the strobe beat on, and refuses a
        case in which the decision would differ with the old flags
@@ -104,7 +111,8 @@ guard group of its antennas to exponent 33 to 35 at an FFT width of 12,
 while every other guard group of the case stays at 30 or below, clipping
 bursts included. Such cases, apart from ``strobe_errors`` (63, no flags),
 set ``BLOCK_LEVEL`` to ``2W + 8`` (32 at a width of 12), because each bit of
-FFT width moves every bin power by two octaves.
+FFT width moves every bin power by two octaves. ``late_blockers`` has a
+blocker tone of its own, described with the case.
 The releases of ``workload``, ``stalls`` and ``reset_core`` are placed around
 the flags that follow, so the generator stops without writing one of these
 cases when its flags come out otherwise.
@@ -175,14 +183,16 @@ planned exponent comes out otherwise.
    * - ``r3_attack``
      - 5
      - 18,962
-     - Landing offset 200 and ``MIN_LEAD`` 64. Attack on antennas 0 to 3 and
-       release on 4 to 6 on the same beat, the release clamped at 15. A CP
-       trigger with ``cp`` 0 on antenna 7, then clipping on all eight
-       antennas from that landing through a whole symbol (one command with
-       mask 0xFF and ``cp`` 1, then lockout). Antennas 0 to 3 are driven to
-       index 0 by a clamped attack that lands on a strobe, because the CP
-       before it (150 samples) is shorter than the offset. Further attacks at
-       index 0 issue nothing. The last symbol is cut after 1,500 samples.
+     - ``LANDING`` 200 and ``MIN_LEAD`` 64, so every command carries the
+       landing sample 127. Attack on antennas 0 to 3 and release on 4 to 6 on
+       the same beat, the release clamped at 15. A CP trigger with ``cp`` 0
+       on antenna 7, then clipping on all eight antennas from that landing
+       at CP sample 127 through a whole symbol (one command with mask 0xFF
+       and ``cp`` 1, then lockout). Antennas 0 to 3 keep clipping from CP
+       sample 127 of the third CP and are driven to index 0 by a clamped
+       attack that lands at sample 127 of the fourth CP, which is 150
+       samples long. Further attacks at index 0 issue nothing. The last
+       symbol is cut after 1,500 samples.
    * - ``r4_fullscale``
      - 4
      - 16,832
@@ -266,6 +276,57 @@ planned exponent comes out otherwise.
        1 and ``HIST_SHIFT`` 2, so many jammer flags follow from the history
        alone and depend on its bits below the exponent field. Detectors are
        disabled. Exponents spread over 2 to 13.
+   * - ``short_cp_landing``
+     - 3
+     - 12,802
+     - Every CP is 150 samples, ``LANDING`` 200 (landing sample 127),
+       ``MIN_LEAD`` 64, ``ATTACK_THRESHOLD`` 0x4000, ``ATTACK_COUNT`` 1 and
+       ``STEPS`` 0x0C11. Every sample is 0x0100 on I, apart from one
+       near-clip sample of 0x5000 on I of antenna 0 at CP sample 100 of the
+       second CP (``t`` = 4196), after the absolute step has landed. CP
+       sample 127 is then only 27 samples ahead, so the attack carries
+       ``cp`` 1 and offset 127 and must land at CP sample 127 of the third
+       CP, 4,273 samples after its trigger, not on the strobe 50 samples
+       after it. The constant samples show the landing beat on ``dout``.
+   * - ``strobe_burst_17``
+     - 21
+     - 14,792
+     - Three complete symbols with CPs of 200 samples, then 17 strobes 20
+       beats apart, each abandoning the symbol before it, and the first
+       1,500 samples of the symbol after the last. Detectors disabled,
+       ``BLOCK_LEVEL`` 63 and ``exp_ready`` always high. The table of
+       symbol 3 must arrive within the latency limit while the burst passes
+       and must carry the count 3 in its last beat, as the interface
+       specification (section Exponent port) requires for any number of
+       strobes.
+   * - ``late_blockers``
+     - 9
+     - 27,308
+     - Gaussian noise of 100 per component on every antenna, with a tone of
+       amplitude 8,000 at bin 480 (guard group 330) on antennas 0 to 3 in
+       symbols 1 to 3 and on antennas 4 to 7 in symbol 4. ``CLASSIFY`` is
+       0x2134 (``BLOCK_LEVEL`` 33), so the flags are 0x0F for symbols 1 to
+       3, 0xF0 for symbol 4 and 0x00 for symbols 7 and 8. Symbol 4 is
+       followed by a CP of 128 and two symbols of 200 samples, so the
+       strobes of symbols 5, 6 and 7 come before its classification can
+       end. Symbols 7 and 8 are complete (CP 128), and the stream ends 1,500
+       samples into symbol 9. ``BLOCKERS`` is judged by the rule for late
+       classification results in the interface specification (section
+       Detectors). No command is issued after the absolute one, because
+       ``ATTACK_THRESHOLD`` is 0x7FFF and ``RELEASE_QUIET`` keeps its reset
+       value of 0xFFFF. The gain table keeps its reset values.
+   * - ``zero_cp``
+     - 4
+     - 12,481
+     - Traffic without the blocker tone, with ``BLOCK_LEVEL`` 63. A complete
+       symbol with no CP, an early strobe at body sample 1 of symbol 2, then
+       two complete symbols with a CP of 128 between them. The strobe of
+       symbol 3 comes two samples after body sample 4095 of symbol 1, so its
+       first window leaves the FFT right behind the last window of symbol 1
+       while symbol 1 is still being classified. The interface
+       specification (section Symbol timing) allows symbol 3 to be
+       abandoned, so its table may be missing, but a table that comes must
+       equal the model's. The absolute step lands in the CP after symbol 3.
 
 The ``strobe_errors`` sequence (CP 128 unless given):
 
@@ -312,12 +373,14 @@ Vector files
 ------------
 
 ``python3 model/gen_cases.py`` writes every case into ``tests/cases/<case>/``
-and prints one line per case. Names given on the command line write only
-those cases, and ``--verbose`` also prints every command and the spread of
-exponents. All stimulus comes from fixed seeds, so the files are the same
-byte for byte on every run with the same numpy. Every file in the case
-folders is generated and must be changed through the generator only. The
-whole run takes about 10 seconds.
+and prints one line per case. Where blocker flags may change after a
+strobe, it adds a line with the span of beats in which the model refuses a
+release (17,160 to 18,231 in ``late_blockers``). Names given on the command
+line write only those cases, and ``--verbose`` also prints every command and
+the spread of exponents. All stimulus comes from fixed seeds, so the files
+are the same byte for byte on every run with the same numpy. Every file in
+the case folders is generated and must be changed through the generator
+only. The whole run takes under half a minute.
 
 The ``history`` case is written by ``python3 tests/history_case.py`` with the
 generator's own functions and model. Before it writes the case, the script
@@ -460,7 +523,7 @@ Runs
 .. list-table::
    :header-rows: 1
 
-   * - Run (``+test=``)
+   * - Case (``+test=`` or ``+then=``)
      - Stimulus
    * - ``workload``
      - vectors; a beat at the last edge at or before each sample time of
@@ -471,13 +534,12 @@ Runs
        after one beat in 256, beats fewer than 8 cycles after an accepted
        one (about one in 64) that must be discarded
    * - ``r2_tones``, ``r3_attack``, ``r4_fullscale``, ``reset_core``,
-       ``reset_ring``, ``scale_change``
+       ``reset_ring``, ``scale_change``, ``history``, ``short_cp_landing``,
+       ``late_blockers``, ``zero_cp``
      - vectors; random spacing of 8 or 9 cycles; events and mid-run commits
        as the case gives
-   * - ``r2_tones`` with ``+then=history``
-     - after ``r2_tones`` and its status checks, both resets and the
-       ``history`` case in the same simulation, as above, because the bench
-       may hold no more than twelve runs
+   * - ``strobe_burst_17``
+     - vectors; as above, with ``exp_ready`` always high
    * - ``strobe_errors``
      - vectors; as above, with a discarded beat added after about one beat
        in 32
@@ -503,8 +565,9 @@ Runs
        second one for the ring reset alone) from two cycles before the
        ``COMMIT`` word is sampled to the end of the measured commit transfer
 
-Outside the workload ``exp_ready`` is high in three cycles of four at
-random, and ``sym_strobe`` toggles at random while ``din_valid`` is low.
+Outside ``workload``, ``strobe_burst_17`` and ``r5_overrun``, ``exp_ready``
+is high in three cycles of four at random, and outside ``workload``
+``sym_strobe`` toggles at random while ``din_valid`` is low.
 Every vector run writes ``config.hex`` through the ring, adds a ``COMMIT``
 of 1 and waits until ``COMMIT_PENDING`` reads 0 before the first beat. A
 ``config_mid.hex`` entry is written with its commit when its beat is
@@ -513,6 +576,42 @@ presents the next beat at the third rising edge after ``rst_n`` rises.
 The beats go on while the ring is in reset (kinds 2 and 3) and while
 ``config.hex`` is written again (kind 4), and that commit must complete
 before the next strobe.
+
+A run can name further vector cases in ``+then=``, separated by commas.
+Each follows in the same simulation once the case before it has ended and
+its status has been read, from both resets and its own ``config.hex``, with
+the stimulus given above for its name. The bench may hold no more than
+twelve runs, so five cases are chained onto others:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (plusargs)
+     - Cases
+   * - ``+test=workload``
+     - ``workload``
+   * - ``+test=stalls +then=zero_cp``
+     - ``stalls``, ``zero_cp``
+   * - ``+test=r2_tones +then=history``
+     - ``r2_tones``, ``history``
+   * - ``+test=r3_attack +then=short_cp_landing``
+     - ``r3_attack``, ``short_cp_landing``
+   * - ``+test=r4_fullscale``
+     - ``r4_fullscale``
+   * - ``+test=r5_overrun``
+     - ``r5_overrun``
+   * - ``+test=reset_core``
+     - ``reset_core``
+   * - ``+test=reset_ring +then=late_blockers``
+     - ``reset_ring``, ``late_blockers``
+   * - ``+test=strobe_errors``
+     - ``strobe_errors``
+   * - ``+test=scale_change +then=strobe_burst_17``
+     - ``scale_change``, ``strobe_burst_17``
+   * - ``+test=ring_registers``
+     - ``ring_registers``
+   * - ``+test=reset_sweep``
+     - ``reset_sweep``
 
 Checks
 ~~~~~~
@@ -529,11 +628,18 @@ Checks
      - every command equals ``gcmd.hex`` in order, an attack or absolute
        command 4 cycles and a release 5 cycles after its triggering beat; no
        other command appears
+   * - landing fields
+     - every command of a vector run carries the offset ``min(LANDING,
+       127)`` and the ``cp`` that the landing rule gives for the ``t`` of its
+       triggering beat, taken as the last accepted beat (the next beat comes
+       at least 8 cycles later and the command within 5)
    * - ``exp``
-     - every table equals ``exp.hex`` in order (in ``r5_overrun``, the table
-       whose symbol count its last beat carries, in rising count order);
-       ``exp_last`` on beat 137 alone; a beat that is not taken is held
-       until the third edge after ``rst_n`` falls, from which ``exp_ready``
+     - every table equals ``exp.hex`` in order (in ``r5_overrun`` and
+       ``zero_cp``, the table whose symbol count its last beat carries, in
+       rising count order); a wrong count in the last beat fails with its
+       own message; in ``zero_cp`` every table but that of symbol 3 must
+       arrive; ``exp_last`` on beat 137 alone; a beat that is not taken is
+       held until the third edge after ``rst_n`` falls, from which ``exp_ready``
        is ignored; no other table appears
    * - exponent latency
      - from the symbol's body sample 4095 to the last beat of its table, less
@@ -543,8 +649,15 @@ Checks
        at the sample rate. In the workload at 0.941 ns the worst latency must
        be exactly the 9,464 cycles of the specification's latency budget, so
        a change of one slot in the FFT's latency fails.
+   * - missing table
+     - in every vector run but ``r5_overrun`` and ``zero_cp``, the next
+       table in order must have begun within 12,000 cycles of its symbol's
+       body sample 4095. As above, the check is skipped when a beat gap of
+       more than 9 cycles lies in that interval, which includes the time
+       after the last beat of a case
    * - ``gcmd`` outside the vector runs
-     - the absolute command after each first strobe, and in
+     - the absolute command after each first strobe (offset
+       ``min(LANDING, 127)`` and ``cp`` chosen from ``t = 0``), and in
        ``ring_registers`` the one attack that the run plans (antenna 4,
        ``ATTACK_COUNT`` 2, ``ATTACK_WINDOW`` 10), in cycle 4, and no other
        command. The window count must hold while the antenna is disabled, so
@@ -563,18 +676,36 @@ Checks
        0x5555, and at least one reads 0x5555
    * - AFE control
      - a model of the AFE control applies each command to its own index per
-       antenna by the landing rule; every beat of an antenna whose index it
+       antenna by the landing rule, at CP sample ``L`` of its landing CP and
+       never on a strobe beat; every beat of an antenna whose index it
        knows must be compensated with that index's factor, so compensation
-       must switch on the landing beat; a relative step must land at least
-       ``MIN_LEAD`` samples after its trigger; after a core reset the index
-       is unknown until the absolute command lands
+       must switch on the landing beat; every step, the absolute one
+       included, must land at least ``MIN_LEAD`` samples after its trigger;
+       after a core reset the index is unknown until the absolute command
+       lands
+   * - landing beat
+     - in ``short_cp_landing``, the bench finds the trigger by its value
+       0x5000 and the landing by the change of antenna 0's factor on
+       ``dout``. The step must land at CP sample 127 (``t`` = 4223), not on
+       a strobe beat, and at least ``MIN_LEAD`` samples after its trigger
+   * - late blocker flags
+     - in ``late_blockers``, ``BLOCKERS`` is read back to back over the ring
+       through the whole case. A read is taken to show the flags of some
+       cycle from 400 cycles before its sample edge to 64 cycles after it.
+       Reads from the strobe of symbol 3 to that of symbol 6 must give 0x0F.
+       Between the strobes of symbols 6 and 9 they give 0x0F and then 0xF0,
+       with no return to 0x0F, and 0x0F fails once a read falls wholly after
+       12,000 cycles from body sample 4095 of symbol 4. 0xF0 must be read at
+       least once, and reads after the strobe of symbol 9 must give 0x00.
+       Each of four spans must hold a read: before the strobe of symbol 6,
+       before and after that limit, and after the strobe of symbol 9
    * - status at the end
      - ``RING_STATUS`` reads 0; ``CALIBRATED``, ``EXP_OVERRUN``,
        ``SPACING_ERROR``, ``SYMBOL_ABANDONED`` and ``SYMBOL_COUNT`` read what
        the stream implies; ``GAIN_INDEX_LOW`` and ``GAIN_INDEX_HIGH`` equal
        the AFE model's indices; after a commit of 0x0003 the sticky bits 1 to
        3 of ``CORE_STATUS`` read 0 and ``CALIBRATED`` is unchanged.
-       ``BLOCKERS`` is read but not compared.
+       ``BLOCKERS`` is read, and compared only in ``late_blockers``.
    * - ring
      - every word leaves exactly 3 ``ring_clk`` cycles after it enters:
        requests with ``hop`` above 0 with ``hop`` less one, idle words and
@@ -591,9 +722,10 @@ Checks
    * - commit under reset
      - in ``reset_sweep`` the outcome is either the whole commit or none of
        it: after a core reset the absolute command must carry ``RESET_INDEX``
-       and ``LANDING`` both from the commit or both at reset values; after a
-       ring reset the sticky-flag clear of the commit and the gain table in
-       force must both show it applied, or both show it lost
+       and the landing sample of ``LANDING`` both from the commit or both at
+       reset values; after a ring reset the sticky-flag clear of the commit
+       and the gain table in force must both show it applied, or both show it
+       lost
    * - unknown values
      - from the end of the first reset, no valid output and no data under a
        valid is unknown (``$isunknown``)
@@ -616,9 +748,50 @@ planned attack were each seen to fail once, in ``ring_registers`` built
 from a copy of the testbench with one expectation changed: old and new
 factors exchanged, 0x6666 as the landed index, ``WRITE_DROPPED`` expected
 set after ``COMMIT`` 0x0005, and the attack expected one beat early. The
-planned attack also fails on the mutant that zeroes the window count of a
-disabled antenna (survivor 102 of the seed 2 draw of ``pipit_agc``), and
-the ``history`` case on survivor 28 of the same draw.
+planned attack also fails on mutant 102 of the seed 2 draw of
+``pipit_agc``, and the ``history`` case on mutant 28 of the same draw
+(section Mutant results).
+
+The checks of the landing rule, the table count and the late flags were
+seen to fail on the RTL of commit 07fc449, which lands a step on a strobe
+beat, rebuilds a table's count from a four-bit tag and loses the flags of a
+classification that ends after the second strobe that should take them.
+Each case was run alone with the present testbench on that RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - First failures on the RTL of 07fc449
+   * - ``short_cp_landing``
+     - gain command 0x00c80101 has offset 200 and cp 0, the landing rule
+       gives offset 127 and cp 1 for its trigger at t = 4196; the step of
+       antenna 0 landed on the strobe beat 8556, 50 samples after its
+       trigger, not on CP sample 127 of a later CP
+   * - ``strobe_burst_17``
+     - exponent table of symbol 3 missing 12000 cycles after its body sample
+       4095
+   * - ``late_blockers``
+     - BLOCKERS still reads symbol 3's flags 0x0f at cycle 155783, 12419
+       cycles after body sample 4095 of symbol 4; BLOCKERS never read symbol
+       4's flags 0xf0 between the strobes of symbols 6 and 9
+   * - ``r3_attack``
+     - gain command 0x00c86cff has offset 200 and cp 1, the landing rule
+       gives offset 127 and cp 1 for its trigger at t = 0
+   * - ``reset_sweep``
+     - gain command 0x00e760ff, expected 0x007f60ff or 0x00206cff
+   * - bursts of 15 and 16 strobes (not in the bench)
+     - exponent table 2 carries symbol count 19 in its last beat, expected
+       3 (15 strobes); exponent table of symbol 3 missing 12000 cycles after
+       its body sample 4095 (16 strobes)
+
+All of these pass on the present RTL. ``zero_cp`` passes on both, because
+both drop the table of symbol 3 and set ``SYMBOL_ABANDONED``. It fails when
+``busy`` of the power unit is stuck at 0 (mutant 4 of the seed 2 draw,
+section Mutant results), with a wrong table of symbol 1 ("exponent table 0
+beat 0 is 0x2121112111101111, expected 0x2121111111101111") and a table of
+symbol 3 that differs from the model's ("exponent table 1 beat 1 is
+0x5555111111111111, expected 0x1111111111111111").
 
 Figures
 ~~~~~~~
@@ -649,6 +822,71 @@ Because every beat is presented at or before its sample time, the measured
 rate is at least 122.88 Msps when every beat is delivered with a constant
 latency, and the run fails if any beat or table is missing or late. Every
 run also prints ``FIGURE cycles`` with its length in ``clk`` cycles.
+
+The twelve runs must take less than 40 seconds together, the time that
+``signoff`` allows its bench, because gate-level simulation and mutants
+repeat them. They miss it. The table gives the seconds of each run in
+``mut_main``, where the bench shared its four cores with the coverage and
+mutant builds of the same run, and in a second measurement in which the
+bench of ``mut_main`` ran the twelve runs one after another on the shared
+machine (load average about 8 on 15 cores).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``mut_main`` (s)
+     - One after another (s)
+   * - ``workload``
+     - 5.1
+     - 3.8
+   * - ``stalls``, ``zero_cp``
+     - 3.8
+     - 4.8
+   * - ``r2_tones``, ``history``
+     - 10.3
+     - 11.3
+   * - ``r3_attack``, ``short_cp_landing``
+     - 5.4
+     - 5.3
+   * - ``r4_fullscale``
+     - 3.5
+     - 2.9
+   * - ``r5_overrun``
+     - 2.1
+     - 3.4
+   * - ``reset_core``
+     - 5.2
+     - 5.1
+   * - ``reset_ring``, ``late_blockers``
+     - 10.0
+     - 10.0
+   * - ``strobe_errors``
+     - 3.5
+     - 5.2
+   * - ``scale_change``, ``strobe_burst_17``
+     - 5.0
+     - 7.0
+   * - ``ring_registers``
+     - 1.3
+     - 1.1
+   * - ``reset_sweep``
+     - 1.0
+     - 1.0
+   * - total
+     - 56.3
+     - 60.8
+
+Two causes add up. The machine is shared with layout runs, and the same
+bench without the four cases of the landing, count and late-flag rules took
+22.7 seconds in ``final_pipit_agc`` on a lighter load. Those four cases,
+run alone in the second measurement, take 14.4 seconds (``late_blockers``
+6.0, ``strobe_burst_17`` 3.3, ``short_cp_landing`` 3.0, ``zero_cp`` 2.1),
+about a quarter of the total. ``late_blockers`` is the longest, with 27,308
+beats and more than 4,000 ring reads. The other runs alone come to about 46
+seconds under this load. The bench check of ``mut_main`` passes with a note
+of the overrun, and the mutant draws finished, but no run was made on an
+unloaded machine to show whether the bench now fits the 40 seconds there.
 
 Mutants out of reach
 ~~~~~~~~~~~~~~~~~~~~
@@ -691,11 +929,6 @@ kind is recognized. Each was simulated against all twelve runs.
      - the capture register is loaded half a cycle or some cycles early, but
        always after the lane it held has been popped and before the next
        read that the original issues
-   * - power unit ``busy`` stuck at 0 (``pipit_power``)
-     - with a CP of 128 samples or more and beats at least 8 cycles apart
-       the next window 0 reaches the power unit more than 1,000 cycles after
-       the pass of the previous symbol has started, and the clear passes end
-       long before the FFT delivers a frame
    * - ``s4_valid`` missing from the classifier's clock gate enable
      - the last history write repeats until the next pass and then takes the
        read of word 0 (group 0, a guard group), whose history is never used
@@ -709,7 +942,11 @@ kind is recognized. Each was simulated against all twelve runs.
        arrives. Those slots belong to the previous window of the same
        symbol, which has the same ``FFT_SCALE``, or to the flush of at least
        one CP, because a symbol after a CP of less than 128 samples is not
-       transformed
+       transformed. The exception is a symbol started by the early strobe of
+       such an untransformed symbol, as symbol 3 of ``zero_cp``: its first
+       window follows the last window of the symbol before directly. In
+       ``zero_cp`` both have the same ``FFT_SCALE``, and that window is
+       dropped because the power unit is still busy with the symbol before
    * - feed data register not cleared after the last slot, or ``serial``
        set at a reset (``pipit_feed``)
      - only the flush slots between frames change, and the bins of a frame
@@ -744,42 +981,50 @@ frame is specified for ``fft_out_data``.
 Mutant results
 ~~~~~~~~~~~~~~
 
-The ``mutants`` check of ``signoff`` was run on both levels at the default
-seed, which gives the release draw, and at seed 2, once before and once
-after the changes to the testbench and cases described in this document.
-The bars are 26 of 30 mutants over all modules and 14 of 20 in control
-logic. Mutants that a proof replaced as equivalent are not counted. The
-numbers of a draw do not change between the two runs, because the RTL is
-the same.
+The ``mutants`` check of ``signoff`` was run on ``pipit_agc`` at the default
+seed, which gives the release draw, in the run ``mut_main`` (``signoff run
+signoff/pipit_agc.toml --only design,bench,coverage,mutants -j 4``), and at
+seed 2 in the run ``mut_seed2`` (``--only mutants --seed 2 -j 4``). Both
+runs used the RTL, testbench and cases described in this document, and
+neither is a layout run. The bars are 26 of 30 mutants over all modules and
+14 of 20 in control logic. Mutants that a proof replaced as equivalent are
+not counted.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Seed
-     - Before (all, control)
-     - After (all, control)
-     - Output folders under ``build/h_tests``
+     - All
+     - Control
+     - Run
    * - ``pipit_agc``
      - default
-     - 27 of 30, 18 of 20
-     - 27 of 30, 18 of 20
-     - ``mut_agc_s1``, ``final_pipit_agc``
+     - 27 of 30 (1 more proved equivalent)
+     - 18 of 20
+     - ``mut_main``
    * - ``pipit_agc``
      - 2
-     - 23 of 30, 19 of 20
-     - 24 of 30, 20 of 20
-     - ``mut_agc_s2``, ``final_pipit_agc_s2``
+     - 25 of 30 (3 more proved equivalent), below the bar
+     - 19 of 20
+     - ``mut_seed2``
    * - ``pipit_fft``
      - default
-     - 29 of 30, 16 of 20
-     - 29 of 30, 16 of 20
-     - ``mut_fft_s1``, ``final_pipit_fft``
+     - 29 of 30
+     - 16 of 20
+     - ``final_pipit_fft``
    * - ``pipit_fft``
      - 2
-     - 30 of 30, 19 of 20
-     - not run again
+     - 30 of 30
+     - 19 of 20
      - ``mut_fft_s2``
+
+The draws of ``pipit_fft`` were not run again. Their runs (output folders
+under ``build/h_tests``) used the testbench and cases without the landing,
+table-count and late-flag checks and without the four cases of those rules.
+The partition's RTL is the one that those runs used. The bench in the
+partition's own configuration still lists the twelve runs without the
+chained cases, so these cases take no part in its draws.
 
 Every survivor of these draws, by its number in ``mutants.csv``:
 
@@ -790,7 +1035,7 @@ Every survivor of these draws, by its number in ``mutants.csv``:
      - Mutant
      - Outcome
    * - ``pipit_agc``, default, 10
-     - stage 9 frame word loaded in every advancing slot but the start
+     - ``start_b`` inverted in the frame word gate of stage 9
      - out of reach (frame word of a stage after a twiddle multiplier)
    * - ``pipit_agc``, default, 20
      - feed data register gate without ``slot_last``
@@ -801,18 +1046,15 @@ Every survivor of these draws, by its number in ``mutants.csv``:
    * - ``pipit_agc``, default, 90
      - reset value of the power unit's window count, bit 0
      - out of reach (reset value of the window count)
-   * - ``pipit_agc``, default, 107
+   * - ``pipit_agc``, default, 106
      - ``serial`` set at a reset in the feed
      - out of reach (feed ``serial`` set at a reset)
    * - ``pipit_agc``, 2, 0
-     - stage 9 phase reset to 1
+     - stage 9 count reset with bit 0 at 1
      - out of reach (reset phase 1 in an odd stage)
    * - ``pipit_agc``, 2, 2
      - FFT entry register gate open in every cycle
      - out of reach (entry register clocked in every cycle)
-   * - ``pipit_agc``, 2, 4
-     - power unit ``busy`` stuck at 0
-     - out of reach (``busy`` stuck at 0)
    * - ``pipit_agc``, 2, 14
      - feed rounding compare with operand bit 0 at 1
      - out of reach (feed rounding compare)
@@ -822,15 +1064,11 @@ Every survivor of these draws, by its number in ``mutants.csv``:
    * - ``pipit_agc``, 2, 24
      - stage 6 capture clock inverted
      - out of reach (capture clock of a two-port line inverted)
-   * - ``pipit_agc``, 2, 28
-     - write data bit 21 of history macro 1 inverted (bit 5 of lane 1, a
-       mantissa bit of antennas 1 and 5)
-     - caught by the ``history`` case in the run ``r2_tones`` with
-       ``+then=history`` (``exp`` check, table 2 beat 50)
-   * - ``pipit_agc``, 2, 102
-     - window count of a disabled antenna zeroed at each beat
-     - caught by ``ring_registers`` (the planned attack of antenna 4 comes
-       one beat early)
+   * - ``pipit_agc``, 2, 104 (control)
+     - ``held_strobes`` of the second held entry in the detectors
+       decremented in every cycle, not only at strobes
+     - not out of reach; a weakness of the bench (section Weaknesses,
+       flags of two symbols waiting at once)
    * - ``pipit_fft``, default, 27
      - twiddle count bit 1 inverted (pair 1)
      - out of reach (twiddle position count bit 1)
@@ -848,15 +1086,33 @@ Every survivor of these draws, by its number in ``mutants.csv``:
      - stage 2 twiddle restart without ``armed``
      - out of reach (twiddle count restarted without a start token)
 
-The seed 2 draw of ``pipit_agc`` misses the bar of 26 of 30 with the six
-survivors out of reach that it holds. The release draw passes both bars at
-both levels.
+Mutant 104 of the seed 2 draw spoils only the second entry in which the
+detectors hold a classification result, so the flags held there are taken
+at a wrong strobe or lost. That entry is used only when a symbol's result is
+ready while the previous symbol's flags still wait, which needs a CP longer
+than the symbol's drain and classification. ``reset_ring`` and ``r2_tones``
+have such a CP but end before the strobe that would take the flags, so the
+mutant changes nothing that they show.
 
-With the ``history`` case and the longer ``ring_registers``, the twelve runs
-of the bench take 22.7 seconds together in ``final_pipit_agc`` (6.9 seconds for
-``r2_tones`` with the ``history`` case), 28.8 seconds in
-``final_pipit_agc_s2`` and 26.2 seconds in ``final_pipit_fft``, against the
-limit of 40 seconds.
+In the seed 2 draw, mutant 4 (power unit ``busy`` stuck at 0) is caught by
+``zero_cp`` in the run ``stalls`` with ``+then=zero_cp``, mutant 28 (bit 21
+of the write data of history macro 1 inverted, bit 5 of lane 1) by the
+``history`` case after ``r2_tones`` (``exp`` check, table 2 beat 50), and
+mutant 102 (the landing condition of antenna 4's window count inverted) by
+the planned attack of ``ring_registers``, which comes on another beat.
+
+The seed 2 draw of ``pipit_agc`` misses the bar of 26 of 30 by one. Its
+five survivors in that draw are all of kinds out of reach, so the miss
+cannot be answered with a test. Its control draw passes, with survivor 104
+listed as a weakness. The release draw passes both bars.
+
+Coverage in ``mut_main`` reaches 99.70 % of lines (1,679 of 1,684) and
+99.53 % of branches (641 of 644) against the bar of 90 %. The branches not
+reached are ``else if (held_due[1])`` in ``pipit_detect`` (section
+Weaknesses), the saturation of the quiet count at 65,535 in
+``pipit_detect_antenna``, which no case reaches, and the ``default`` item of
+the twiddle ROM's ``case`` in ``pipit_fft_twiddle_rom``, for indices above
+128, which the folded twiddle index never reaches.
 
 Weaknesses
 ~~~~~~~~~~
@@ -882,15 +1138,64 @@ The following are known to be checked weakly or not at all.
      - ``r5_overrun`` discards a table well before that cycle. The outcome in
        the interface specification is read from the RTL.
    * - blocker flags ready in the cycle of the strobe that takes them
-     - The branch of ``pipit_detect`` for this cycle is among the lines that
-       coverage reports unreached in ``final_pipit_agc``, and the model
-       refuses such cases. The outcome in the interface specification is read
-       from the RTL.
+     - No run places the end of a classification in that cycle, and the
+       model refuses a release that would depend on it. The RTL takes such
+       flags in the branch that also takes a late result, which
+       ``late_blockers`` reaches, so coverage cannot show the exact cycle.
+       The outcome in the interface specification is read from the RTL.
+   * - flags of two symbols waiting at once
+     - After a CP longer than the drain and classification of the symbol
+       before it (up to 1,400 samples), that symbol's flags wait in the
+       detectors beside those of the symbol before, and are taken two
+       strobes later. ``reset_ring`` and ``r2_tones`` have such CPs but end
+       before the second strobe, so coverage reports the branch
+       ``else if (held_due[1])`` of ``pipit_detect`` unreached (run
+       ``mut_main``), and mutant 104 of the seed 2 draw survives. A case
+       with such a CP, flags that differ from those in use, two more strobes
+       and ``BLOCKERS`` compared is needed.
+   * - quiet count at its limit
+     - No case keeps an antenna quiet for 65,535 samples, so the saturation
+       of the quiet count is not reached (branch unreached in ``mut_main``).
+   * - late classification results
+     - ``late_blockers`` reads ``BLOCKERS`` but decides no release, because
+       ``RELEASE_QUIET`` keeps its reset value, so the effect of the late
+       flags on releases at ``gcmd`` is not checked. The end of a
+       classification is not seen at the ports, so 0xF0 may first be read
+       anywhere from the strobe of symbol 6 to 12,000 cycles after body
+       sample 4095 of symbol 4. The window that the bench gives each read
+       (400 cycles before its sample edge to 64 after) is wider than the
+       snapshot age in the interface specification (less than 8 ring
+       cycles). In the run ``mut_main``, 0xF0 was first read 9,442 cycles
+       after body sample 4095 of symbol 4, after the strobes of symbols 6
+       (2,783 cycles) and 7 (4,476 cycles) and long before that of symbol 8
+       (40,399 cycles).
+   * - last symbol of ``strobe_burst_17`` and ``late_blockers``
+     - Both cases end 1,500 samples into their last symbol, so it never
+       completes. The tables that they check (of symbols 3 and 8) are due
+       well before the end.
+   * - bursts of 15 and 16 strobes
+     - Only the burst of 17 strobes is in the bench. Bursts of 15 and 16
+       strobes reach the table-count rule along other paths (a wrong count
+       in the last beat with 15, a missing table with 16), but each would add
+       a run time like that of ``strobe_burst_17`` to runs that are already
+       over the time budget (section Figures), and the generator does
+       not write them.
+   * - table of a symbol started within 128 samples
+     - The RTL gives no table for symbol 3 of ``zero_cp``, so the outcome in
+       which such a table comes and must equal the model's has been met only
+       on a mutant (``busy`` of the power unit stuck at 0). No case changes
+       ``FFT_SCALE`` between symbols 1 and 3 of such a sequence.
+   * - case hooks in the bench
+     - The check of ``short_cp_landing`` finds its trigger by the sample
+       value 0x5000, and the flag values of ``late_blockers`` (0x0F, 0xF0
+       and 0x00) are written into the bench. The generator stops without
+       writing ``late_blockers`` when its flags come out otherwise, but a
+       change of either case must be copied into the bench by hand.
    * - commit during traffic
      - Whether a beat straddles the copy depends on the phase of the ring
        clock. The run makes up to 64 commits and needs one such beat, and at
        the default seed four were seen in 362 beats (``ring_registers`` in
-       ``final_pipit_agc``).
+       ``final_pipit_agc`` and in ``mut_main``).
    * - outputs of the partition between frames
      - They are seen only through the top, as described under Mutants out of
        reach.

@@ -513,6 +513,39 @@ inputs in brackets.
      - 0 after 7 passes; 0 after the ECO route (9 passes)
      - 55.3% with fft-1.2
      - 36,581 synthesized; 47,848 placed at sign-off
+   * - fft-r9
+     - ``pipit_fft``
+     - 12
+     - commit ``07fc449`` (partition sources equal to the RTL repair's) on a new machine from an empty build folder, to GDS and hand-off views; ECO report and model comparison equal to fft-1.2's
+     - +55.9 after the ECO stage
+     - 0
+     - +7.3 after the ECO stage
+     - not read
+     - 0 after the ECO stage
+     - not read
+     - not read
+   * - agc-r15
+     - ``pipit_agc``
+     - 12
+     - RTL repair (commit ``5eb293a``) around fft-r9; failed twice at the clock-tree stage on DPL-0033, a far repeater sized up into its row's end cap
+     - -86.1 at the clock-tree stage before its repair
+     - not read
+     - -101.4 at the clock-tree stage before its repair
+     - not routed
+     - not routed
+     - not read
+     - not read
+   * - agc-r16
+     - ``pipit_agc``
+     - 12
+     - agc-r15 with planned cells stood again before each legalization (commit ``e720df6``), from placement on
+     - +26.6 after the clock-tree stage; +0.1 at global route
+     - 0 at global route
+     - +10.0 after the clock-tree stage (4,783 hold buffers); +3.9 at global route
+     - 0
+     - in detailed routing when this row was written (5,545 violations after the first pass)
+     - not read
+     - not read
 
 The top's utilization counts the partition by its cells and macros. The
 worst top path of agc-2 starts at ``scan_en``, which the flow times from the

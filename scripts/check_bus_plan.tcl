@@ -199,6 +199,65 @@ proc wire_lengths {wire box} {
   return $result
 }
 
+# Pin access: a pin on routing level p reaches the lowest planned level L through a via stack, with a wire on
+# each level from p + 1 to L - 1 that joins the via below to the via above. That via stands on the nearest track
+# of the level above, at most one pitch away, and the wire is no shorter than the level's minimum area requires.
+# In ASAP7 this is 0.036 um on M2, 0.048 um on M3, 0.059 um on M4 and 0.064 um on M5, so a cell pin on M1 needs
+# 0.084 um below M4 and 0.207 um below M6, and a macro or partition pin on M4 needs 0.064 um below M6.
+proc level_access {level} {
+  set tech [[ord::get_db] getTech]
+  set layer [$tech findRoutingLayer $level]
+  set width [$layer getWidth]
+  set dbu [$tech getDbUnitsPerMicron]
+  set area_length [expr {round([$layer getArea] * $dbu * $dbu / $width) - $width}]
+  expr {max([[$tech findRoutingLayer [expr {$level + 1}]] getPitch], $area_length)}
+}
+
+proc pin_level {pin} {
+  set levels {}
+  if {[string match *dbBTerm* $pin]} {
+    foreach bpin [$pin getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend levels [[$box getTechLayer] getRoutingLevel]
+      }
+    }
+  } else {
+    foreach mpin [[$pin getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > 0} {
+          lappend levels [$layer getRoutingLevel]
+        }
+      }
+    }
+  }
+  if {![llength $levels]} {
+    error "a pin of net [[$pin getNet] getName] has no shape on a routing layer"
+  }
+  ::tcl::mathfunc::min {*}$levels
+}
+
+# pin access of every pin of a net up to the given level
+proc net_access {net lower} {
+  set length 0
+  set pins [$net getBTerms]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  foreach pin $pins {
+    for {set level [expr {[pin_level $pin] + 1}]} {$level < $lower} {incr level} {
+      if {![dict exists $::level_access $level]} {
+        dict set ::level_access $level [level_access $level]
+      }
+      incr length [dict get $::level_access $level]
+    }
+  }
+  return $length
+}
+set level_access {}
+
 if {[catch {
   if {![file exists $input]} {
     error "$input is missing"
@@ -443,13 +502,16 @@ if {[catch {
       set on_layers 0
       set over 0
       set over_planned 0
+      set access 0
       set unrouted {}
       set strays {}
+      set beyond {}
       foreach net $nets {
         if {[$net getWire] eq "NULL"} {
           lappend unrouted [$net getName]
           continue
         }
+        set off 0
         foreach {level length length_over vias_over} [wire_lengths [$net getWire] $over_box] {
           set on_plan [expr {$level >= $lower && $level <= $upper}]
           incr total $length
@@ -457,12 +519,21 @@ if {[catch {
           if {$on_plan} {
             incr on_layers $length
             incr over_planned $length_over
-          } elseif {$length_over > 0 || $vias_over > 0} {
-            dict lappend strays [$net getName] M$level
+          } else {
+            incr off $length
+            if {$length_over > 0 || $vias_over > 0} {
+              dict lappend strays [$net getName] M$level
+            }
           }
+        }
+        set allowance [net_access $net $lower]
+        incr access $allowance
+        if {$off > $allowance} {
+          lappend beyond [list [$net getName] $off $allowance]
         }
       }
       append text ", routed [um $total] um, [format %.0f [expr {$total ? 100.0 * $on_layers / $total : 0}]]% on $layers,\
+        [um [expr {$total - $on_layers}]] um off them against [um $access] um of pin access,\
         [um $over] um over u_fft of which [um $over_planned] um on $layers"
       if {[llength $unrouted]} {
         lappend issues "[count [llength $unrouted] net] not routed (first [lindex $unrouted 0])"
@@ -470,6 +541,12 @@ if {[catch {
       if {[dict size $strays]} {
         set first [lindex [dict keys $strays] 0]
         lappend issues "[count [dict size $strays] net] off $layers over u_fft (first $first on [lsort -unique [dict get $strays $first]])"
+      }
+      if {[llength $beyond]} {
+        lassign [lindex [lsort -integer -decreasing -index end [lmap item $beyond {list {*}$item [expr {[lindex $item 1] - [lindex $item 2]}]}]] 0] \
+          worst worst_off worst_access
+        lappend issues "[count [llength $beyond] net] off $layers beyond pin access (worst $worst,\
+          [format %.2f [expr {$worst_off / 1000.0}]] um against [format %.2f [expr {$worst_access / 1000.0}]] um)"
       }
     }
 

@@ -24,12 +24,22 @@ tail -n 3 build/ci/floorplan_bad.log
 # constraints and taps of each level before routing; the top is judged on its synthesized netlist
 if [ $status -eq 0 ]; then
   signoff run signoff/pipit_fft.toml --early build/pipit_fft/placed.odb -j 4 --out build/ci/early_pipit_fft \
-    > build/ci/early_pipit_fft.log 2>&1 || status=1
-  tail -n 2 build/ci/early_pipit_fft.log
+    > build/ci/early_pipit_fft.log 2>&1 &
+  pid_early_fft=$!
   make views synth-pipit_agc VIEW_STAGE=placed > build/ci/synth_pipit_agc.log 2>&1 || status=1
+
+  # the top's floorplan, scan and power grid stages with their check and its bad case
+  { make check-floorplan-pdn-pipit_agc VIEW_STAGE=placed > build/ci/floorplan_pipit_agc.log 2>&1 &&
+    make check-floorplan-top-bad VIEW_STAGE=placed > build/ci/floorplan_top_bad.log 2>&1; } &
+  pid_floorplan_top=$!
   signoff run signoff/pipit_agc.toml --early build/pipit_agc/synth.v -j 4 --out build/ci/early_pipit_agc \
     > build/ci/early_pipit_agc.log 2>&1 || status=1
+  wait $pid_early_fft || status=1
+  tail -n 2 build/ci/early_pipit_fft.log
   tail -n 2 build/ci/early_pipit_agc.log
+  wait $pid_floorplan_top || status=1
+  tail -n 3 build/ci/floorplan_pipit_agc.log
+  tail -n 3 build/ci/floorplan_top_bad.log
 fi
 
 wait $pid_bench_bad || status=1

@@ -15,8 +15,10 @@ set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set status [$inst getPlacementStatus]
+    lassign [$inst getLocation] x y
     $inst setPlacementStatus PLACED
     $inst setOrient R180
+    $inst setLocation $x $y
     $inst setPlacementStatus $status
     break
   }

@@ -13,12 +13,79 @@ macros.
 
 ![routed top](doc/images/pipit_agc_1_2_routed.png)
 
-The routed top of clean run agc-1.2 (west band, FFT partition, east band
-with the accumulator, history and exponent macros), drawn from its final
-DEF by `flow/scripts/picture.py` at 600 x 300 pixels (the fill hides the
-wires).
+The routed top of clean run agc-1.2, of the RTL before its repair (west
+band, FFT partition, east band with the accumulator, history and exponent
+macros), drawn from its final DEF by `flow/scripts/picture.py` at 600 x 300
+pixels (the fill hides the wires).
 
-## Sign-off: clean run of commit 74de79d (fft-1.2 and agc-1.2)
+## Status
+
+The RTL was repaired after freeze, so the repaired design is not signed
+off yet. The last sign-off is that of the RTL before the repair, the clean
+run of commit `74de79d` below, and the targets table gives its figures.
+
+Closed at this commit:
+
+- RTL repair (commit `5eb293a`, record "RTL repair after freeze" in
+  `runs/`). A step lands on CP sample `min(LANDING, 127)` and never on a
+  strobe beat. An exponent table carries its own symbol's count for any
+  number of strobes, and no table is lost to tag wrap. A late
+  classification sets the blocker flags when it ends, however many strobes
+  came since. The interface specification states each rule.
+- Cases `short_cp_landing`, `strobe_burst_17` and `late_blockers` fail on
+  the RTL before the repair and pass after it. `zero_cp` reaches the power
+  unit's `busy` mutant, which is no longer waived. The model follows the
+  new landing rule.
+- On the repaired RTL, `signoff run --only design,bench,coverage,mutants`
+  passes (folder `mut_main` of this landing's session): all twelve runs,
+  line and branch coverage, and 27 of 30 and 18 of 20 mutants caught at the
+  release seed. The seed 2 draw and the runs' time are in
+  `doc/verification.rst`. The twelve runs took 56 s on the loaded machine
+  against the bench's budget of 40 s. That is a miss, and it slows
+  gatesim and mutants.
+- The interface specification, specification and integration notes were
+  corrected and completed (reset windows, bounds of the ring handshakes,
+  stopping `ring_clk`, exponent latency at slower beat rates). The
+  integration notes' figures are those of the handed-off database of
+  commit `74de79d`.
+- The top's floorplan and scan-target check runs. Continuous integration
+  builds the top's floorplan, scan and power-grid stages and checks them
+  (settings and routing layers, macro orientation, the accumulator columns
+  of review row R7, pin edges, supply pins, scan flops), and a bad top must
+  fail it by name (`dout_*` on the north edge, a history macro turned R180,
+  an accumulator mirrored, routing up to M8). `make signoff` runs it on
+  both levels' final databases (`check-floorplan-final`).
+- The bus-plan check fails a bus whose routed length off its planned layers
+  exceeds what its pins need to reach them (each pin's via stack, from the
+  kit's pitches and minimum areas: 0.2 um at most a pin), wherever the bus
+  lies. A bad case moves one net of `exponent_table`, a bus within the east
+  band, off M4 and M5, and the check must name it.
+
+Open:
+
+- Layout and sign-off of the repaired design. The partition's sources did
+  not change: trial fft-r9 rebuilt it on this machine from an empty build
+  folder with fft-1.2's figures. Trial agc-r16, the repaired top around it,
+  was in detailed routing at this commit, after a global route with no
+  overflow, setup +0.1 ps and hold +3.9 ps on its estimates and 4,783 hold
+  buffers at the clock-tree stage. It goes on into `make signoff` of this
+  commit in a clean clone on the same build folder. Its verdicts are not
+  in this commit. The first attempt, agc-r15, failed twice at the clock-tree stage
+  on a far repeater sized into its row's end cap. Commit `e720df6` mends
+  the stage.
+- The bus plan, a miss listed in `signoff/pending`. With the stricter
+  check, every one of the 18 planned buses fails on a globally routed top
+  of commit `07fc449`, for example `exponent_table` with 867 um of 1,369 um
+  off M4 and M5 against 14 um of pin access. The flow holds only the nets
+  across the partition to their layers (lanes with straight guides) and
+  leaves the layers of every other bus net, and of the crossing nets'
+  segments within a band, to the router. The repaired top's own figures
+  come with its sign-off run.
+- Until that run, every layout figure below belongs to the RTL before the
+  repair. Margins were thin there, with hold +4.4 ps at FF and setup
+  +14.0 ps at SS, and the repaired top is a new layout.
+
+## Last sign-off: clean run of commit 74de79d (fft-1.2 and agc-1.2)
 
 One `make signoff NUM_CORES=8` of commit `74de79d` ran in a fresh clone
 with an empty HOME and an empty build folder, 03:18 to 07:28 UTC on
@@ -34,92 +101,19 @@ Make ended with status 0:
 - Project checks, all pass: scan shift through all 25 chains, four-state
   simulation of the RTL and both final netlists, SLVT share (26.3%),
   utilization (55.3%), flat timing (setup +14.0 ps at SS, hold +4.4 ps at
-  FF, both modes) and the bus plan.
+  FF, both modes) and the bus plan. The top's floorplan check and the bus
+  plan's layer test away from the partition did not exist then.
 - Hand-off views of both levels were built in the run (`make handoff`).
 
-`signoff/pending` is empty. The partition's final DEF is fft-1.1's, and
-the top's routes are agc-1.1's, byte for byte: the flow changed only in
-the top's ECO stage after the clean run of `7b6d7e1`. The top's ECO,
-final database and netlist are those of trial agc-r14, which tried that
-stage on agc-1.1's routes.
-
-## Release 1.0
-
-Release 1.0 is the design of commit `d47a7f7` as one `make signoff
-NUM_CORES=8` builds it from a fresh clone with an empty HOME
-(`runs/release.rst`, 10:26 to 14:34 UTC on 2026-12-27). It was not signed
-off:
-
-- `pipit_fft` (run fft-1.0): SIGNOFF PASS, 26 checks passed.
-- `pipit_agc` (run agc-1.0): SIGNOFF OPEN, 27 checks passed, open on the
-  slew of 29 pins of the output bus across the partition.
-- Project checks: scan shift through all 25 chains, four-state simulation,
-  SLVT share and the bus plan pass. Utilization and flat timing fail.
-- Hand-off views of both levels were built in the run (`make handoff`).
-
-The release note is `doc/release.rst`. Commits after `d47a7f7` add the
-`history` test case, stronger ring checks in the testbench and documents,
-and change the flow as the next sections say; no RTL or constraint
-changed.
-
-## Clean run of commit 7b6d7e1 (fft-1.1 and agc-1.1)
-
-One `make signoff NUM_CORES=8` of commit `7b6d7e1` ran in a fresh clone
-with an empty HOME and an empty build folder, 22:09 UTC on 2026-12-27 to
-02:03 UTC on 2026-12-28 (record "Clean run of commit 7b6d7e1" in
-`runs/release.rst`). It was not signed off:
-
-- `pipit_fft` (fft-1.1): SIGNOFF PASS, 26 checks passed.
-- `pipit_agc` (agc-1.1): SIGNOFF FAIL. `slack` failed on hold at FF by
-  0.085 ps at one scan link in the ring (`u_ring/shadow[222]` to
-  `u_ring/commit_pending` SI), in both modes. `electrical` failed only on
-  its stale pending row: no pin was over a limit.
-- Project checks: all pass except flat timing, on the same hold miss.
-
-What the flow changed after release 1.0, each at its cause (records "Size
-and FFT width", "Partition routing" and "Top clock tree and routing" in
-`runs/`):
-
-- partition synthesis folds the constant bits of the Booth rows into the
-  twiddle multipliers' compressor trees (`SYNTH_OPT_HIER`): 34,178 cells
-  against 40,034, and 5,502 um2 of standard cells against 6,750;
-- every net across the partition crosses in a lane of its own, with its
-  driver and far repeater held on the lane's row and its global-route
-  guides written straight along it. The exponent pins stand below the
-  exponent table;
-- the ECO stage of both levels gives a stronger cell to the driver of a pin
-  over its slew limit on the extracted parasitics, and routes the level
-  again whole when a net changes;
-- the top's ECO stage keeps 9 ps more hold margin from the input ports. It
-  also takes surplus hold buffers out of input-port paths that are short
-  of setup.
-
-The hold miss was the top ECO stage's. It put its hold buffers in to 0 ps
-on nets estimated from placement. The whole-top route that follows moved
-that link from +0.7 to -0.1 ps, and its cells had no slower flavour left.
-
-## The flow after the clean run of 7b6d7e1
-
-Commit `5c33c7f` changes the top's ECO stage only:
-
-- hold buffers go in to the stage's 5 ps hold margin;
-- a last session swaps flavours on the parasitics of the final routes,
-  which moves no wire;
-- the flavour steps leave alone every cell that drives a clock. A clock
-  gate that became slower delayed every register behind it, and in the
-  clean run of `7b6d7e1` the second flavour round took hold at FF from
-  -15.8 to -21.0 ps.
-
-Trial agc-r14 ran that stage on agc-1.1's routes, and the clean run of
-`74de79d` reproduced it byte for byte (record "Hold after the whole-top
-ECO route" in `runs/top_route.rst`): 113 flavour swaps (-22.3 to
--13.4 ps at FF), 25 hold buffers, the whole-top route to no violation in
-9 passes (hold +3.5 ps at FF), and the last flavour step to +4.4 ps.
+Release 1.0 (commit `d47a7f7`, `doc/release.rst`) and the clean run of
+commit `7b6d7e1` came before it, with the flow changes between them
+recorded in `runs/release.rst`, "Partition routing" and "Top clock tree and
+routing".
 
 ## Targets and results
 
 Every figure is from the clean run of commit `74de79d` (fft-1.2 and
-agc-1.2) unless the row names another run.
+agc-1.2), of the RTL before its repair, unless the row names another run.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -128,7 +122,7 @@ agc-1.2) unless the row names another run.
 | Hold at FF, TT and SS | 0 ps | partition +7.3, +13.8, +14.8 ps; top +4.4, +9.6, +5.5 ps | met |
 | Gain command after its beat | 5 cycles | 5 (workload, RTL and both final netlists) | met |
 | Beat in to beat out | 14 cycles | 10 (workload, RTL and both final netlists) | met |
-| Exponent table after the symbol's last sample | 12,000 cycles | 9,464 (workload, RTL and both final netlists) | met |
+| Exponent table after the symbol's last sample | 12,000 cycles at 122.88 Msps | 9,464 (workload, RTL and both final netlists); at slower beat rates see the interface specification, Exponent port | met |
 | Throughput | 122.88 Msps | 122.88 (workload) | met |
 | Outline, 2:1 at 56% utilization | 56% within 1 point, die at most 52,812.5 um2 | 325 x 162.5 um (52,812.5 um2); 55.3% of the core | met (own check) |
 | Signals on M1 to M7, M8 and M9 for power | | no routing violation at either level | met |
@@ -137,7 +131,7 @@ agc-1.2) unless the row names another run.
 | Clock-pin slew at TT | 60 ps | partition 39.5 ps; top 34.1 ps | met |
 | Port-register skew | 47.1 ps | partition 23.3 ps; top 42.3 ps | met |
 | SLVT share of cells | 35% | 26.3% of both levels (top 24.4%) | met (own check) |
-| Bus plan and its check | pass | stations and all buses pass on the routes | met (own check) |
+| Bus plan and its check | pass | stations pass, and no bus crosses the partition off its layers; the check then judged a bus's layers only over the partition | met (own check, weaker than planned) |
 | Flat timing across the hierarchy | pass | both levels' parasitics joined at the partition's pins: setup +14.0 ps at SS in func, +737.8 ps in shift; hold +4.4 ps at FF in both modes | met (own check) |
 | Hand-off views | built | both levels: GDS, LEF, Liberty of each mode at SS, TT and FF, SDC of each mode, netlist, SPEF (one extraction corner serves all three) and the model against the netlist at SS (largest difference +396.6 ps at `rst_n` setup on the top, +25.2 ps on the partition) | met |
 | SIGNOFF PASS at every level | | partition PASS (26 checks); top PASS (28 checks) | met |
@@ -149,34 +143,24 @@ fft-r8b's (the SRAM banks of stages 1 to 3 in the north half, the
 two-port column at the east edge, stage 4's SRAM in the south), drawn by
 `flow/scripts/picture.py` at 600 x 300 pixels (the fill hides the wires).
 
-The testbench passes all twelve runs on the RTL and, in the clean runs, on
-the final netlists of both levels from four starts each. `r5_overrun` also
-drives exponents past the clamp at 15. Mutants caught in the clean run of
-`74de79d`: 27 of 30 over all modules and 18 of 20 in control logic at the
-top, 29 of 30 and 16 of 20 in the partition; every survivor is of a kind
-listed as out of reach in `doc/verification.rst`. The top's draw at seed 2
-catches 24 of 30 (bar 26) after the `history` case took one survivor, and
-its six survivors are out of reach too. Coverage at the top is 99.5% of
-lines and 99.2% of branches (clean run of `74de79d`). Continuous
+In the clean run of `74de79d` the testbench passed all twelve runs on the
+RTL and on the final netlists of both levels from four starts each, and
+caught 27 of 30 mutants over all modules and 18 of 20 in control logic at
+the top, 29 of 30 and 16 of 20 in the partition, with 99.5% of lines and
+99.2% of branches covered at the top. The repaired RTL's figures, and both
+draws at seed 2, are in `doc/verification.rst` (section Mutant results).
+`r5_overrun` also drives exponents past the clamp at 15. Continuous
 integration (`.ci/run` on a fresh clone with an empty HOME) passed on
 commit `acbca80` in 1,344 s, on `6efbe9b` in 1,152 s, on `15cdde7` in
 1,022 s, on `7b65d20` (the flow of `5c33c7f`) in 1,080 s and on `59def18`
 (the records of the clean run of `74de79d`) in 1,206 s.
 
-## Status
-
-Closed: the specification and review table, the RTL of every unit at full
-size, the reference model and the self-checking testbench, constraints of
-both modes, the stations of every long bus at their planned sites, scan
-stitching with its shift simulation on the final netlists, clock trees,
-routing without violations, fill and GDS at both levels, the hand-off
-views, and sign-off: SIGNOFF PASS at both levels in both modes from one
-clean `make signoff` (commit `74de79d`), with every project check passing,
-each seen to fail on its bad case.
+## Design notes
 
 RTL freeze is declared at commit `0e90bc1` with the outline of
-325 x 162.5 um (52,812.5 um2 of die, 51,685 um2 of core). Later RTL changes
-need a reason from a report, a review or a failing test.
+325 x 162.5 um (52,812.5 um2 of die, 51,685 um2 of core). The repair of
+commit `5eb293a` is the one RTL change after it, with its reasons in
+"RTL repair after freeze".
 
 The partition's clock stage clocks each SRAM ahead of the registers that
 write it and repairs scan links within a leaf to 10 ps. The top plans each
@@ -194,12 +178,6 @@ works on the extracted parasitics:
   tree no longer needs;
 - it routes the whole top again, and a last flavour step mends hold on the
   final routes.
-
-Open: no target. `signoff/pending` has no row.
-
-Margins are thin at the top: hold +4.4 ps at FF and setup +14.0 ps at SS.
-A change of any stage input rebuilds from that stage, and a rebuilt top
-has to be signed off again.
 
 Weaknesses found and not yet fixed:
 - The clock-tree stage's hold repair runs on placement estimates of the
@@ -229,15 +207,21 @@ Weaknesses found and not yet fixed:
   and in the partition's shared ECO stage, since a change of that stage
   rebuilds the partition.
 - The testbench's own weaknesses (history bits below bit 6 that no case
-  shows, meetings of requests that no run reaches in the exact cycle) are
-  listed in `doc/verification.rst`.
+  shows, meetings of requests that no run reaches in the exact cycle, the
+  15- and 16-strobe bursts left out of the twelve runs for time, the late
+  blocker case's window) are listed in `doc/verification.rst`. Its twelve
+  runs take longer than their 40 s budget on a loaded machine (56 s).
+- The exponent latency at slower beat rates and the behaviour with
+  `ring_clk` stopped come from simulations outside the testbench, which
+  the repository does not hold, so those figures in the interface
+  specification and the integration notes cannot be rerun from it.
 
 ## Use
 
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: checks the tools and runs `make ci` |
-| `make ci` | signoff lock, design, bench, coverage and mutants at both levels, the partition through placement with its checks, the floorplan and scan check and its bad case, and `signoff run --early` at both levels |
+| `make ci` | signoff lock, design, bench, coverage and mutants at both levels, the partition through placement with its checks, the top through its power grid, the floorplan and scan check of both levels with a bad case of each, and `signoff run --early` at both levels |
 | `make place` | synthesis and the project's stages through placement at both levels, under `build/` |
 | `make final-pipit_fft`, `make final-pipit_agc` | a level through scan stitching, clock tree, global and detailed routing, the ECO stage, fill, extraction and GDS |
 | `make eco-pipit_fft`, `make eco-pipit_agc` | the ECO stage alone: setup, hold, slew and capacitance repaired on the routed database and the changed nets routed again, with its figures in `build/LEVEL/reports/eco.rpt` |
@@ -245,7 +229,7 @@ Weaknesses found and not yet fixed:
 | `make handoff` | both levels' hand-off views from their routed databases into `build/LEVEL/handoff`: GDS, LEF, Liberty of each mode at SS, TT and FF, the SDC of each mode, the netlist without fill, decap and tap cells, the SPEF and the model's comparison with the netlist (`model_compare.rpt`) |
 | `make signoff` | both levels to GDS and both levels' hand-off views, `signoff run --record` at each level (redone when its inputs change; `make signoff-LEVEL` for one), and the project's own checks |
 | `signoff run signoff/pipit_agc.toml -D layout=FOLDER` | the top's sign-off on a layout kept in another folder |
-| `make check-scan-shift`, `check-four-state`, `check-slvt`, `check-utilization`, `check-flat-timing`, `check-bus-plan` | the project's own checks; each has a `-bad` target that must fail |
+| `make check-scan-shift`, `check-four-state`, `check-slvt`, `check-utilization`, `check-flat-timing`, `check-bus-plan`, `check-floorplan-final` | the project's own checks; each has a `-bad` target that must fail (`check-floorplan-bad` and `check-floorplan-top-bad` for the floorplan check, and `check-bus-plan-layers-bad` on a routed top for the bus plan's layers) |
 | `make check-bench-bad` | the testbench's `r5_overrun` run against an `exp.hex` with one clamped exponent at 0, which must fail on that beat |
 | `make check-compare-model-bad` | the model comparison on a hand-off SDC without port delays, which it must refuse |
 | `python3 model/gen_cases.py` | regenerates the test cases under `tests/cases` from the reference model, except `history` |
