@@ -74,7 +74,7 @@
       "+test=strobe_errors",
       "+test=scale_change +then=strobe_burst_17",
       "+test=ring_registers",
-      "+test=reset_sweep"
+      "+test=reset_sweep +then=held_blockers"
     ]
   },
   "spec": "doc/specification.rst",

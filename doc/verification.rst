@@ -327,6 +327,18 @@ planned exponent comes out otherwise.
        specification (section Symbol timing) allows symbol 3 to be
        abandoned, so its table may be missing, but a table that comes must
        equal the model's. The absolute step lands in the CP after symbol 3.
+   * - ``held_blockers``
+     - 8
+     - 30,824
+     - The noise and ``CLASSIFY`` of ``late_blockers``, with the blocker tone
+       on other antennas in each symbol, so the flags are 0x11, 0x22, 0x44,
+       0x88, 0x33 and 0xCC for symbols 1 to 6. Three pairs of complete
+       symbols, the first of each pair followed by a CP of 128 and the
+       second by a CP of 1,600, then symbols of 400 and 600 samples. Each
+       classification of symbols 2, 4 and 6 ends within the 1,600-sample
+       CP while the flags of the symbol before still wait, so the detectors
+       hold two results at once. ``BLOCKERS`` is read continuously and must
+       show the flags of symbol ``n - 2`` from each strobe of symbol ``n``.
 
 The ``strobe_errors`` sequence (CP 128 unless given):
 
@@ -581,7 +593,7 @@ A run can name further vector cases in ``+then=``, separated by commas.
 Each follows in the same simulation once the case before it has ended and
 its status has been read, from both resets and its own ``config.hex``, with
 the stimulus given above for its name. The bench may hold no more than
-twelve runs, so five cases are chained onto others:
+twelve runs, so six cases are chained onto others:
 
 .. list-table::
    :header-rows: 1
@@ -610,8 +622,8 @@ twelve runs, so five cases are chained onto others:
      - ``scale_change``, ``strobe_burst_17``
    * - ``+test=ring_registers``
      - ``ring_registers``
-   * - ``+test=reset_sweep``
-     - ``reset_sweep``
+   * - ``+test=reset_sweep +then=held_blockers``
+     - ``reset_sweep``, ``held_blockers``
 
 Checks
 ~~~~~~
@@ -1067,8 +1079,8 @@ Every survivor of these draws, by its number in ``mutants.csv``:
    * - ``pipit_agc``, 2, 104 (control)
      - ``held_strobes`` of the second held entry in the detectors
        decremented in every cycle, not only at strobes
-     - not out of reach; a weakness of the bench (section Weaknesses,
-       flags of two symbols waiting at once)
+     - not out of reach; ``held_blockers``, added after the draw, fails on
+       it
    * - ``pipit_fft``, default, 27
      - twiddle count bit 1 inverted (pair 1)
      - out of reach (twiddle position count bit 1)
@@ -1092,7 +1104,12 @@ at a wrong strobe or lost. That entry is used only when a symbol's result is
 ready while the previous symbol's flags still wait, which needs a CP longer
 than the symbol's drain and classification. ``reset_ring`` and ``r2_tones``
 have such a CP but end before the strobe that would take the flags, so the
-mutant changes nothing that they show.
+mutant changes nothing that they show. ``held_blockers`` was added for it
+after the draw. The draw's own bench of mutant 104, rebuilt with the new
+testbench, fails that case at the strobes of symbols 4, 6 and 8 (for
+example ``BLOCKERS reads 0x11 at cycle 258142, expected 0x22 from the strobe
+of symbol 4``) and passes with no mutant on. The draws have not been run
+again with the case, so the counts below are those without it.
 
 In the seed 2 draw, mutant 4 (power unit ``busy`` stuck at 0) is caught by
 ``zero_cp`` in the run ``stalls`` with ``+then=zero_cp``, mutant 28 (bit 21
@@ -1103,13 +1120,13 @@ the planned attack of ``ring_registers``, which comes on another beat.
 
 The seed 2 draw of ``pipit_agc`` misses the bar of 26 of 30 by one. Its
 five survivors in that draw are all of kinds out of reach, so the miss
-cannot be answered with a test. Its control draw passes, with survivor 104
-listed as a weakness. The release draw passes both bars.
+cannot be answered with a test. Its control draw passes; its survivor 104
+is caught by ``held_blockers`` outside the draw. The release draw passes both bars.
 
 Coverage in ``mut_main`` reaches 99.70 % of lines (1,679 of 1,684) and
 99.53 % of branches (641 of 644) against the bar of 90 %. The branches not
-reached are ``else if (held_due[1])`` in ``pipit_detect`` (section
-Weaknesses), the saturation of the quiet count at 65,535 in
+reached are ``else if (held_due[1])`` in ``pipit_detect``, which
+``held_blockers`` reaches (coverage not measured again with it), the saturation of the quiet count at 65,535 in
 ``pipit_detect_antenna``, which no case reaches, and the ``default`` item of
 the twiddle ROM's ``case`` in ``pipit_fft_twiddle_rom``, for indices above
 128, which the folded twiddle index never reaches.
@@ -1150,9 +1167,10 @@ The following are known to be checked weakly or not at all.
        strobes later. ``reset_ring`` and ``r2_tones`` have such CPs but end
        before the second strobe, so coverage reports the branch
        ``else if (held_due[1])`` of ``pipit_detect`` unreached (run
-       ``mut_main``), and mutant 104 of the seed 2 draw survives. A case
-       with such a CP, flags that differ from those in use, two more strobes
-       and ``BLOCKERS`` compared is needed.
+       ``mut_main``). ``held_blockers`` reaches it, but only because this
+       RTL classifies a symbol in about 9,450 cycles; a design that takes
+       up to the 12,000 allowed would pass the same checks without using
+       the second entry.
    * - quiet count at its limit
      - No case keeps an antenna quiet for 65,535 samples, so the saturation
        of the quiet count is not reached (branch unreached in ``mut_main``).

@@ -611,6 +611,27 @@ def case_late_blockers(verbose):
     return write_case("late_blockers", stream, config, blockers=blockers), verbose
 
 
+def case_held_blockers(verbose):
+    # CPs of 1,600 after symbols 2, 4 and 6 let their classification end
+    # while the flags of the symbol before still wait for their strobe
+    symbols = [(pm.BODY, SHORT_CP), (pm.BODY, 1600)] * 3 + [(400, 0), (600, 0)]
+    rng = np.random.default_rng(131)
+    stream = Stream(64, symbols)
+    stream.signal[:] = noise(rng, stream.beats, 100)
+
+    # guard group 330 tone on other antennas in each symbol
+    n = np.arange(stream.beats)
+    blocker = 8000 * np.exp(1j * 2 * np.pi * 480 * n / 1024)
+    blockers = [0x11, 0x22, 0x44, 0x88, 0x33, 0xCC]
+    for symbol, flags in enumerate(blockers):
+        span = slice(stream.starts[symbol], stream.starts[symbol + 1])
+        for a in range(pm.ANTENNAS):
+            if flags >> a & 1:
+                stream.signal[span, a] += blocker[span]
+    config = [(A["ATTACK_THRESHOLD"], 0x7FFF), (A["CLASSIFY"], 0x2134)]
+    return write_case("held_blockers", stream, config, blockers=blockers), verbose
+
+
 def case_zero_cp(verbose):
     # symbol 2 follows without a CP and is cut by the strobe at its body sample 1
     symbols = [(pm.BODY, 0), (1, 0), (pm.BODY, SHORT_CP), (pm.BODY, 0)]
@@ -633,6 +654,7 @@ CASE_FUNCTIONS = {
     "short_cp_landing": case_short_cp_landing,
     "strobe_burst_17": partial(case_strobe_burst, 17),
     "late_blockers": case_late_blockers,
+    "held_blockers": case_held_blockers,
     "zero_cp": case_zero_cp,
 }
 

@@ -1499,7 +1499,8 @@ module pipit_tb;
     exp_overrun = (name == "r5_overrun");
     exp_by_count = exp_overrun || name == "zero_cp";
     optional_count = (name == "zero_cp") ? 3 : -1;
-    blockers_watch = (name == "late_blockers");
+    blockers_watch = (name == "late_blockers" || name == "held_blockers");
+    blockers_case = name;
     landing_watch = (name == "short_cp_landing");
     ready_mode = (name == "workload" || name.substr(0, 11) == "strobe_burst") ? 0 : (name == "r5_overrun") ? 2 : 1;
     random_strobe_idle = (name != "workload");
@@ -1604,6 +1605,7 @@ module pipit_tb;
   localparam logic [7:0] FLAGS_LATE = 8'hF0;
   localparam logic [7:0] FLAGS_AFTER = 8'h00;
   bit blockers_watch;
+  string blockers_case;
   bit blockers_stop;
   bit blockers_running;
   longint blocker_read_edge [$];
@@ -1700,6 +1702,66 @@ module pipit_tb;
              blocker_read_edge.size(), reads[0], reads[1], reads[2], reads[3]);
   endfunction
 
+  // held_blockers: the strobes of symbols 3 to 8 take the flags of symbols
+  // 1 to 6. Symbols 2, 4 and 6 are classified while the flags of the symbol
+  // before still wait, so two results are held at once
+  localparam logic [7:0] HELD_FLAGS [6] = '{8'h11, 8'h22, 8'h44, 8'h88, 8'h33, 8'hCC};
+
+  function automatic int held_span(longint clock_edge);
+    held_span = 0;
+    for (int n = 3; n <= 8; n++)
+      if (clock_edge >= strobe_edge[n])
+        held_span = n - 2;
+  endfunction
+
+  function automatic logic [7:0] held_expected(int span);
+    return (span == 0) ? 8'h00 : HELD_FLAGS[span - 1];
+  endfunction
+
+  function automatic string held_span_name(int span);
+    return (span == 0) ? "before the strobe of symbol 3" : $sformatf("from the strobe of symbol %0d", span + 2);
+  endfunction
+
+  function automatic void check_held_blockers();
+    int reads [7];
+    bit reported [7];
+    for (int n = 3; n <= 8; n++) begin
+      if (!strobe_edge.exists(n)) begin
+        fail("held_blockers: the stream does not reach the strobe of symbol 8");
+        return;
+      end
+    end
+    for (int span = 0; span < 7; span++) begin
+      reads[span] = 0;
+      reported[span] = 0;
+    end
+
+    // the first wrong read of each span only
+    foreach (blocker_read_edge[i]) begin
+      int first;
+      int last;
+      logic [7:0] value;
+      first = held_span(blocker_read_edge[i] - SNAPSHOT_LAG);
+      last = held_span(blocker_read_edge[i] + READ_LEAD);
+      value = blocker_read_value[i];
+      if (first == last) begin
+        reads[first]++;
+        if (value != held_expected(first) && !reported[first]) begin
+          reported[first] = 1;
+          fail($sformatf("BLOCKERS reads 0x%02h at cycle %0d, expected 0x%02h %s", value, blocker_read_edge[i], held_expected(first), held_span_name(first)));
+        end
+      end else if (value != held_expected(first) && value != held_expected(last) && !reported[last]) begin
+        reported[last] = 1;
+        fail($sformatf("BLOCKERS reads 0x%02h at cycle %0d, at the strobe of symbol %0d", value, blocker_read_edge[i], last + 2));
+      end
+    end
+    for (int span = 0; span < 7; span++)
+      if (reads[span] == 0)
+        fail($sformatf("held_blockers: no BLOCKERS read %s", held_span_name(span)));
+    $display("held_blockers: %0d BLOCKERS reads, %0d before the strobe of symbol 3, %0d, %0d, %0d, %0d, %0d and %0d from the strobes of symbols 3 to 8",
+             blocker_read_edge.size(), reads[0], reads[1], reads[2], reads[3], reads[4], reads[5], reads[6]);
+  endfunction
+
   task automatic finish_vectors(string name, int injected);
     longint deadline;
     longint quiet_until;
@@ -1766,7 +1828,10 @@ module pipit_tb;
       blockers_stop = 1;
       while (blockers_running)
         @(negedge clk);
-      check_late_blockers();
+      if (blockers_case == "held_blockers")
+        check_held_blockers();
+      else
+        check_late_blockers();
     end
 
     // status over the ring
