@@ -543,7 +543,7 @@ inputs in brackets.
      - 0 at global route
      - +10.0 after the clock-tree stage (4,783 hold buffers); +3.9 at global route
      - 0
-     - in detailed routing when this row was written (5,545 violations after the first pass)
+     - in detailed routing when this row was written (12,621 violations after its first pass)
      - not read
      - not read
 

@@ -34,8 +34,9 @@ Closed at this commit:
   came since. The interface specification states each rule.
 - Cases `short_cp_landing`, `strobe_burst_17` and `late_blockers` fail on
   the RTL before the repair and pass after it. `zero_cp` reaches the power
-  unit's `busy` mutant, which is no longer waived. The model follows the
-  new landing rule.
+  unit's `busy` mutant, which is no longer waived. `held_blockers` makes
+  the detectors hold two results at once and catches survivor 104 of the
+  seed 2 draw. The model follows the new landing rule.
 - On the repaired RTL, `signoff run --only design,bench,coverage,mutants`
   passes (folder `mut_main` of this landing's session): all twelve runs,
   line and branch coverage, and 27 of 30 and 18 of 20 mutants caught at the
@@ -68,10 +69,10 @@ Open:
   folder with fft-1.2's figures. Trial agc-r16, the repaired top around it,
   was in detailed routing at this commit, after a global route with no
   overflow, setup +0.1 ps and hold +3.9 ps on its estimates and 4,783 hold
-  buffers at the clock-tree stage. It goes on into `make signoff` of this
-  commit in a clean clone on the same build folder. Its verdicts are not
-  in this commit. The first attempt, agc-r15, failed twice at the clock-tree stage
-  on a far repeater sized into its row's end cap. Commit `e720df6` mends
+  buffers at the clock-tree stage. It goes on into `make signoff` of
+  commit `7dcb7b0` in a clean clone on the same build folder. Its verdicts are not
+  in this commit. The first attempt, agc-r15, failed twice at the
+  clock-tree stage on a far repeater sized into its row's end cap. Commit `e720df6` mends
   the stage.
 - The bus plan, a miss listed in `signoff/pending`. With the stricter
   check, every one of the 18 planned buses fails on a globally routed top
@@ -84,6 +85,15 @@ Open:
 - Until that run, every layout figure below belongs to the RTL before the
   repair. Margins were thin there, with hold +4.4 ps at FF and setup
   +14.0 ps at SS, and the repaired top is a new layout.
+- The seed 2 mutant draw of the repaired RTL caught 25 of 30 against its
+  bar of 26 before `held_blockers` was added, and has not been run again
+  with it (`doc/verification.rst`, section Mutant results).
+
+Continuous integration (`.ci/run` on a fresh clone with an empty HOME)
+passed on commit `dccccc1` in 2,018 s on a machine loaded by the layout
+run, above its aim of 20 minutes, with the top's floorplan check and its bad
+case. Commit `7dcb7b0` adds the `held_blockers` case after it; its bench
+passed on the RTL (16 of 16), and CI has not run on it.
 
 ## Last sign-off: clean run of commit 74de79d (fft-1.2 and agc-1.2)
 
@@ -153,7 +163,8 @@ draws at seed 2, are in `doc/verification.rst` (section Mutant results).
 integration (`.ci/run` on a fresh clone with an empty HOME) passed on
 commit `acbca80` in 1,344 s, on `6efbe9b` in 1,152 s, on `15cdde7` in
 1,022 s, on `7b65d20` (the flow of `5c33c7f`) in 1,080 s and on `59def18`
-(the records of the clean run of `74de79d`) in 1,206 s.
+(the records of the clean run of `74de79d`) in 1,206 s; after the
+repair, on `dccccc1` in 2,018 s.
 
 ## Design notes
 
