@@ -79,6 +79,11 @@ pipit_agc_eco_SCRIPT = flow/scripts/eco_top.tcl
 pipit_fft_eco_env = ECO_ROUTE_ALL=1 ECO_ROUTE_PASSES=64
 pipit_agc_eco_INPUTS = flow/scripts/eco_top.tcl flow/scripts/eco_vt.tcl flow/scripts/cts_steps.tcl flow/scripts/eco_final_hold.tcl
 
+# clock pins: the top moves a port register whose clock arrives far from the mean of them all onto another
+# leaf of its tree, on the ECO stage's routes, and its final stage reads that database
+pipit_agc_final_SCRIPT = flow/scripts/final_top.tcl
+pipit_agc_final_INPUTS = build/pipit_agc/pins.odb flow/scripts/final.tcl flow/scripts/final_top.tcl
+
 # GDS
 STD_LEFS = $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 STD_GDS = $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -134,7 +139,7 @@ build/$(1)/eco.hash: FORCE
 	$$(call hash,$$($(1)_VIEWS) build/$(1)/routed.odb build/$(1)/reports/route_drc.rpt flow/scripts/extract.tcl flow/scripts/routing.tcl \
 	  flow/scripts/eco.tcl flow/scripts/eco_hold.tcl flow/scripts/eco_check.tcl $$($(1)_eco_INPUTS),$$(call stage_env,$(1)) $(eco_env) $$($(1)_eco_env))
 build/$(1)/final.hash: FORCE
-	$$(call hash,$$($(1)_VIEWS) build/$(1)/eco.odb flow/scripts/final.tcl,$$(call stage_env,$(1)))
+	$$(call hash,$$($(1)_VIEWS) $$(or $$($(1)_final_INPUTS),build/$(1)/eco.odb flow/scripts/final.tcl),$$(call stage_env,$(1)))
 
 # the previous stage comes first, so that the hash reads its fresh output
 build/$(1)/floorplan.odb: build/$(1)/synth.v build/$(1)/floorplan.hash
@@ -195,6 +200,16 @@ final-$(1): build/$(1)/final.odb build/$(1)/final.gds
         final-$(1)
 endef
 $(foreach level,pipit_fft pipit_agc,$(eval $(call level_rules,$(level))))
+
+# the top's clock-pin stage, between its ECO and final stages
+build/pipit_agc/pins.hash: FORCE
+	$(call hash,$(pipit_agc_VIEWS) build/pipit_agc/eco.odb build/pipit_agc/eco.spef flow/scripts/clock_pins.tcl \
+	  flow/scripts/routing.tcl,$(call stage_env,pipit_agc))
+build/pipit_agc/pins.odb: build/pipit_agc/eco.odb build/pipit_agc/pins.hash
+	$(call stage_env,pipit_agc) $(OPENROAD) flow/scripts/clock_pins.tcl > build/pipit_agc/pins.log 2>&1 \
+	  || { tail -20 build/pipit_agc/pins.log; exit 1; }
+build/pipit_agc/final.hash: build/pipit_agc/pins.odb
+
 include flow/stitch.mk
 
 synth: synth-pipit_fft synth-pipit_agc

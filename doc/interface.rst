@@ -262,7 +262,7 @@ Gain command format
    * - 23:16
      - ``offset``
      - the landing sample ``L`` (section Landing): the step lands on CP
-       sample ``L`` of the landing CP
+       sample ``L`` of the landing CP. ``L`` is at most 127, so bit 23 is 0
    * - 31:24
      -
      - zero

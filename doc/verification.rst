@@ -996,9 +996,10 @@ Mutant results
 The ``mutants`` check of ``signoff`` was run on ``pipit_agc`` at the default
 seed, which gives the release draw, in the run ``mut_main`` (``signoff run
 signoff/pipit_agc.toml --only design,bench,coverage,mutants -j 4``), and at
-seed 2 in the run ``mut_seed2`` (``--only mutants --seed 2 -j 4``). Both
+seed 2 in the run ``mut_seed2b`` (``--only mutants --seed 2 -j 4``). Both
 runs used the RTL, testbench and cases described in this document, and
-neither is a layout run. The bars are 26 of 30 mutants over all modules and
+neither is a layout run. An earlier seed 2 run, ``mut_seed2``, came before
+the case ``held_blockers`` and missed control mutant 104. The bars are 26 of 30 mutants over all modules and
 14 of 20 in control logic. Mutants that a proof replaced as equivalent are
 not counted.
 
@@ -1018,8 +1019,8 @@ not counted.
    * - ``pipit_agc``
      - 2
      - 25 of 30 (3 more proved equivalent), below the bar
-     - 19 of 20
-     - ``mut_seed2``
+     - 20 of 20
+     - ``mut_seed2b``
    * - ``pipit_fft``
      - default
      - 29 of 30
@@ -1076,11 +1077,6 @@ Every survivor of these draws, by its number in ``mutants.csv``:
    * - ``pipit_agc``, 2, 24
      - stage 6 capture clock inverted
      - out of reach (capture clock of a two-port line inverted)
-   * - ``pipit_agc``, 2, 104 (control)
-     - ``held_strobes`` of the second held entry in the detectors
-       decremented in every cycle, not only at strobes
-     - not out of reach; ``held_blockers``, added after the draw, fails on
-       it
    * - ``pipit_fft``, default, 27
      - twiddle count bit 1 inverted (pair 1)
      - out of reach (twiddle position count bit 1)
@@ -1103,13 +1099,9 @@ detectors hold a classification result, so the flags held there are taken
 at a wrong strobe or lost. That entry is used only when a symbol's result is
 ready while the previous symbol's flags still wait, which needs a CP longer
 than the symbol's drain and classification. ``reset_ring`` and ``r2_tones``
-have such a CP but end before the strobe that would take the flags, so the
-mutant changes nothing that they show. ``held_blockers`` was added for it
-after the draw. The draw's own bench of mutant 104, rebuilt with the new
-testbench, fails that case at the strobes of symbols 4, 6 and 8 (for
-example ``BLOCKERS reads 0x11 at cycle 258142, expected 0x22 from the strobe
-of symbol 4``) and passes with no mutant on. The draws have not been run
-again with the case, so the counts below are those without it.
+have such a CP but end before the strobe that would take the flags, so
+``mut_seed2`` missed it. ``held_blockers`` was added for it and catches it in
+``mut_seed2b``.
 
 In the seed 2 draw, mutant 4 (power unit ``busy`` stuck at 0) is caught by
 ``zero_cp`` in the run ``stalls`` with ``+then=zero_cp``, mutant 28 (bit 21
@@ -1119,9 +1111,9 @@ mutant 102 (the landing condition of antenna 4's window count inverted) by
 the planned attack of ``ring_registers``, which comes on another beat.
 
 The seed 2 draw of ``pipit_agc`` misses the bar of 26 of 30 by one. Its
-five survivors in that draw are all of kinds out of reach, so the miss
-cannot be answered with a test. Its control draw passes; its survivor 104
-is caught by ``held_blockers`` outside the draw. The release draw passes both bars.
+five survivors in that draw are all of kinds judged out of reach in the
+table above, so no test for them has been written. Its control draw catches
+all 20. The release draw passes both bars.
 
 Coverage in ``mut_main`` reaches 99.70 % of lines (1,679 of 1,684) and
 99.53 % of branches (641 of 644) against the bar of 90 %. The branches not

@@ -69,6 +69,11 @@ what = "constant_output"
 names = ["gcmd_data[24]", "gcmd_data[25]", "gcmd_data[26]", "gcmd_data[27]", "gcmd_data[28]", "gcmd_data[29]", "gcmd_data[30]", "gcmd_data[31]"]
 reason = "bits 31:24 of a gain command are zero in the command format of the interface specification"
 
+[[allow]]
+what = "constant_output"
+names = ["gcmd_data[23]"]
+reason = "bit 23 of a gain command, the top bit of its offset field, is zero, since the landing sample is at most 127 (interface specification, Landing)"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.commit_ack", "u_ring.commit_request", "u_ring.status_ack", "u_ring.status_request"]
