@@ -4,11 +4,11 @@ Integration notes
 A radio unit with 32 receive paths carries four Pipit-AGC instances, each
 between the DDC of its eight antennas (west) and the low-PHY (east). This
 note gives what the chip integration needs beyond the interface
-specification. The database handed off is the clean run of commit
-``74de79d``: the top of run agc-1.2 around the partition of run fft-1.2,
-built with its hand-off views by one ``make signoff`` from a clean checkout
-("Release run 1.0", section "Clean run of commit 74de79d (fft-1.2 and
-agc-1.2)"). Each figure below names the run that it comes from.
+specification. The database handed off is that of the repaired RTL: the
+top of run agc-r16 around the partition of run fft-r9, built with its
+hand-off views by ``make signoff`` of commit ``8070351`` ("RTL repair after
+freeze", section "Sign-off of the repaired design"). Each figure below
+names the run that it comes from.
 
 Outline and pins
 ----------------
@@ -67,7 +67,7 @@ from the next and 0.5 um clear of the supply grid's M8 rows.
      - M5
      - anywhere on the edge
 
-The pin positions of the handed-off database (run agc-1.2) are those of its
+The pin positions of the handed-off database (run agc-r16) are those of its
 LEF abstract (``pipit_agc.lef``). No run record lists them, so they are not
 repeated here.
 
@@ -122,16 +122,16 @@ Sign-off read these clock figures:
    :header-rows: 1
 
    * - Figure (ps)
-     - Partition (fft-1.2)
-     - Top (agc-1.2)
+     - Partition (fft-r9)
+     - Top (agc-r16)
    * - worst slew at a register clock pin at TT
      - 39.5
-     - 34.1
-   * - port-register skew
+     - 42.7
+   * - port-register skew, largest of SS, TT and FF
      - 23.3
-     - 42.3
+     - 48.6 (at FF, over the limit of 47.05)
 
-The latency from the clock pins to the registers of run agc-1.2 is not in
+The latency from the clock pins to the registers of run agc-r16 is not in
 its records. It is read by timing the hand-off netlist with its SPEF, for
 both levels together with the flat timing set-up of
 ``scripts/flat_timing.tcl``, which joins the two levels' parasitics at the
@@ -157,9 +157,9 @@ The hand-off constraints (``build/pipit_agc/handoff/pipit_agc_func.sdc`` and
 refers to the clock pin of the register nearest the mean arrival
 (``-reference_pin``). The top's sign-off takes that mean over the top's
 registers, with the partition as a timing model, and flat timing takes it
-over the registers of both levels. Flat timing of run agc-1.2 with fft-1.2
-passes, with setup +14.0 ps at SS in ``func`` and +737.8 ps in ``shift``,
-and hold +4.4 ps at FF in both modes.
+over the registers of both levels. Flat timing of run agc-r16 with fft-r9
+passes, with setup +28.2 ps at SS in ``func`` and +537.6 ps in ``shift``,
+and hold +3.4 ps at FF in both modes.
 
 Resets and power-up
 -------------------
@@ -196,8 +196,9 @@ length inverts its data.
      - ``ring_clk``
      - the ring's registers
 
-The chain lengths of run agc-1.2 are not in its records. They are those of
-the hand-off netlist (``pipit_agc.v``), which holds the chains as built.
+The scan shift simulation of run agc-r16 counted 644 or 645 flip-flops in
+each of chains 0 to 7, 515 or 516 in each of the partition's chains 8 to
+15, and 520 in chain 16.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +219,7 @@ the hand-off netlist (``pipit_agc.v``), which holds the chains as built.
 In ``shift`` the clock gates pass the clock, both resets come from their
 pins, and the chains shift. The scan shift simulation of the project
 (``make check-scan-shift``) flushed all 17 chains of the top and the
-partition's 8 on the final netlists of runs agc-1.2 and fft-1.2.
+partition's 8 on the final netlists of runs agc-r16 and fft-r9.
 
 Supplies and static drop
 ------------------------
@@ -231,23 +232,20 @@ their drops add. Sign-off measured, on the workload's power:
    :header-rows: 1
 
    * - Rail
-     - Partition (fft-1.2)
-     - Top (agc-1.2)
+     - Partition (fft-r9)
+     - Top (agc-r16)
      - Block
      - Left of 3% for the chip grid
    * - VDD
-     - 0.44% or less
+     - 0.44%
      - 1.07%
-     - 1.51% or less
-     - 1.49% or more
+     - 1.51%
+     - 1.49%
    * - VSS
-     - 0.44% or less
+     - 0.36%
      - 1.28%
-     - 1.72% or less
-     - 1.28% or more
-
-The record of run fft-1.2 gives only its worst rail (0.44%), so that figure
-bounds both rails of the partition.
+     - 1.64%
+     - 1.36%
 
 The top's figure assumes every M9 strap is fed from above at its own
 position; the chip grid's drop down to those straps must stay within what
@@ -257,11 +255,10 @@ Buses at the pins
 -----------------
 
 The bus plan (Pipit-AGC bus plan, which goes with the hand-off as it
-stands) covers every bus longer than a quarter of the long side. Its check
-passed on the routes of run agc-1.2 when it judged a bus's layers only over
-the partition. Judged along the whole bus, no bus keeps to its layers on a
-globally routed top, because the flow holds only the nets across the
-partition to theirs. Three of its buses reach the
+stands) covers every bus longer than a quarter of the long side. On the
+routes of run agc-r16 its stations pass and every bus fails its check,
+because the flow holds only the nets across the partition to their layers
+and leaves the rest to the router. Three of its buses reach the
 pins: ``ring_entry`` from ``ring_in_valid`` and ``ring_in_data`` to the ring
 on M4 and M5, ``reset_input`` from ``rst_n`` to the core reset synchronizer
 on M6 and M7, and ``core_reset_direct``, whose loads include the masks of
@@ -275,7 +272,7 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels from their routed
 databases into ``build/LEVEL/handoff`` (``make signoff`` runs it, and the
-clean run of ``74de79d`` built those of runs fft-1.2 and agc-1.2). The
+run of ``8070351`` built those of runs fft-r9 and agc-r16). The
 partition ``pipit_fft`` is hardened inside the block and is handed off only
 as part of it; its views are there for a flat analysis of both levels.
 
@@ -314,9 +311,9 @@ Model against netlist
 netlist with its SPEF at SS in ``func``, with the same clocks, loads and
 exceptions between ports and every port delay at 0, so that a port's slack
 differs between the two by the difference of the arc behind it. On the
-views of run agc-1.2 the comparison timed 1,416 checks on the top, with the
-largest difference (+396.6 ps) at ``rst_n`` setup, and 190 on the partition
-(fft-1.2), with the largest (+25.2 ps) at ``scan_in[1]`` hold. The
+views of run agc-r16 the comparison timed 1,414 checks on the top, with the
+largest difference (+402.0 ps) at ``rst_n`` setup, and 190 on the partition
+(fft-r9), with the largest (+25.2 ps) at ``scan_in[1]`` hold. The
 figures of the other ports are in the hand-off's comparison report
 (``model_compare.rpt``) and are not repeated here.
 
@@ -347,6 +344,6 @@ Known limits
   configuration crossing is not used.
 - Sign-off's clock slew check reads the clock pins of registers only, not
   the inputs of clock buffers and clock gates. Those were not read on runs
-  fft-1.2 and agc-1.2.
+  fft-r9 and agc-r16.
 - The ring exit and the next instance's ring entry do not line up (see
   Four instances in a row).

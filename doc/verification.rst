@@ -1115,13 +1115,12 @@ five survivors in that draw are all of kinds judged out of reach in the
 table above, so no test for them has been written. Its control draw catches
 all 20. The release draw passes both bars.
 
-Coverage in ``mut_main`` reaches 99.70 % of lines (1,679 of 1,684) and
-99.53 % of branches (641 of 644) against the bar of 90 %. The branches not
-reached are ``else if (held_due[1])`` in ``pipit_detect``, which
-``held_blockers`` reaches (coverage not measured again with it), the saturation of the quiet count at 65,535 in
-``pipit_detect_antenna``, which no case reaches, and the ``default`` item of
-the twiddle ROM's ``case`` in ``pipit_fft_twiddle_rom``, for indices above
-128, which the folded twiddle index never reaches.
+Coverage in the top's sign-off of commit ``8070351`` reaches 99.82 % of
+lines (1,681 of 1,684) and 99.69 % of branches (642 of 644) against the bar
+of 90 %. The branches not reached are the saturation of the quiet count at
+65,535 in ``pipit_detect_antenna``, which no case reaches, and the
+``default`` item of the twiddle ROM's ``case`` in ``pipit_fft_twiddle_rom``,
+for indices above 128, which the folded twiddle index never reaches.
 
 Weaknesses
 ~~~~~~~~~~

@@ -70,6 +70,68 @@ legalization of the top's clock-tree stage and after each
 swapped to BUFx12f, ``check_placement`` listed end-cap overlaps without the
 step and passed with it (16 cells moved).
 
-Trial agc-r16 runs the same top with that mend, from placement on, started
-at 00:07 UTC on 2026-12-30. Its figures are not in this record; the run
-table gives the stage that it had reached when this record was written.
+Trial agc-r16 ran the same top with that mend, from placement on, at 8
+threads from 00:07 UTC on 2026-12-30. Detailed routing took 93 minutes and
+7 passes (12,621 violations after the first, none after the last). The ECO
+stage found setup +25.0 ps at SS and hold -27.5 ps at FF on the extracted
+routes, moved 261 cells to a slower threshold flavour, put in 78 hold
+buffers and routed the whole top again from its guides (12,735 violations
+after the first pass, none after 8):
+
+.. code-block:: text
+
+   eco: worst hold at FF, before (ps) -27.5
+   eco: hold buffers, extracted timing 78
+   eco: routing violations, ECO 0
+   eco: worst setup at SS, after (ps) 28.2
+   eco: worst hold at FF, after (ps) 3.4
+
+Sign-off of the repaired design
+-------------------------------
+
+``make signoff NUM_CORES=8`` of commit ``8070351`` ran in a clean clone on
+the build folder of fft-r9 and agc-r16, from 03:14 UTC on 2026-12-30. It
+took up agc-r16 at its ECO stage, where an earlier run had stopped. The
+partition passed (SIGNOFF PASS, 26 checks). The top failed two items of its
+28 checks:
+
+.. code-block:: text
+
+   FAIL  structure    6 of 7 items passed
+           fail constant_output: 1 constant outputs not listed under [[allow]] what = "constant_output": gcmd_data[23]
+   FAIL  clocks       15 of 16 items passed
+           fail port_skew/func/FF/clk: 0.0486 ns (at most 0.04705), u_detect/in_strobe$_DFF_P_/CLK at 0.3289, mean 0.2803; 1 of 624 port registers over
+
+The landing sample of the repaired RTL is at most 127, so bit 23 of a gain
+command, the top bit of its ``offset`` field, is always 0. The
+configuration now lists it beside bits 31 to 24, with that reason, and the
+interface specification states it.
+
+The register clocked by ``sym_strobe``, ``u_detect/in_strobe``, sits on a
+leaf at the end of a long branch of the register tree (a BUFx16f repeater
+with 105 ps of wire and cell delay at FF), 27 ps later than the leaves of its
+neighbourhood. Its offset from the mean arrival of the port registers was
+42.5 ps at SS, 45.3 ps at TT and 48.6 ps at FF, against 47.05 ps. The worst
+hold from that register was 49.0 ps at FF, so an earlier clock costs
+nothing there. Commit ``71c6fcc`` adds a clock-pin stage to the top between
+its ECO and final stages. It moves every port register whose arrival lies
+more than 40 ps from the mean at SS or FF onto the leaf of its own tree
+within 40 um that brings it nearest the mean, routes the two clock nets
+again and times the new routes. On agc-r16's ECO database it moved one
+register:
+
+.. code-block:: text
+
+   clock_pins: port registers 608
+   clock_pins: moved u_detect/in_strobe$_DFF_P_ from +43.0 ps to +2.1 ps, onto clkbuf_leaf_15_clk_regs
+
+The stage counts 608 port registers where sign-off counts 624, and its
+arrivals (late at SS, early at FF) read the offset of ``in_strobe`` 5.6 ps
+lower than sign-off at FF, which the 7 ps between its target and the limit
+allows for.
+
+Run agc-r17 is that stage on agc-r16's ECO database, in ``make signoff``
+of commit ``71c6fcc`` in a clean clone on a copy of the same build folder,
+started at 06:31 UTC. Its detailed route of the two clock nets takes the
+whole top through its passes: the first found 100 violations and the second
+was at 88 when this record was written, so its sign-off is not in it.

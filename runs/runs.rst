@@ -516,14 +516,14 @@ inputs in brackets.
    * - fft-r9
      - ``pipit_fft``
      - 12
-     - commit ``07fc449`` (partition sources equal to the RTL repair's) on a new machine from an empty build folder, to GDS and hand-off views; ECO report and model comparison equal to fft-1.2's
-     - +55.9 after the ECO stage
+     - commit ``07fc449`` (partition sources equal to the RTL repair's) on a new machine from an empty build folder, to GDS and hand-off views; ECO report and model comparison equal to fft-1.2's; sign-off in the run of commit ``8070351``: SIGNOFF PASS, 26 checks passed
+     - +55.9 after the ECO stage and at sign-off
      - 0
-     - +7.3 after the ECO stage
+     - +7.3 after the ECO stage and at sign-off
      - not read
      - 0 after the ECO stage
      - not read
-     - not read
+     - 34,178 synthesized
    * - agc-r15
      - ``pipit_agc``
      - 12
@@ -538,14 +538,25 @@ inputs in brackets.
    * - agc-r16
      - ``pipit_agc``
      - 12
-     - agc-r15 with planned cells stood again before each legalization (commit ``e720df6``), from placement on
-     - +26.6 after the clock-tree stage; +0.1 at global route
-     - 0 at global route
-     - +10.0 after the clock-tree stage (4,783 hold buffers); +3.9 at global route
+     - agc-r15 with planned cells stood again before each legalization (commit ``e720df6``), from placement on; routed in 7 passes, ECO stage with a whole-top route, GDS, hand-off views; sign-off in the run of commit ``8070351``: SIGNOFF FAIL on port-register skew at FF (48.6 ps against 47.05 at ``u_detect/in_strobe``) and on a constant output not listed (``gcmd_data[23]``)
+     - +26.6 after the clock-tree stage; +0.1 at global route; +25.0 routed; +28.2 after the ECO stage and at sign-off
      - 0
-     - in detailed routing when this row was written (12,621 violations after its first pass)
+     - +10.0 after the clock-tree stage (4,783 hold buffers); +3.9 at global route; -27.5 routed; +3.4 at FF after the ECO stage and at sign-off
+     - 0
+     - 12,621 after the first pass, 0 after 7 passes; 0 after the ECO route (8 passes)
      - not read
+     - 36,680 synthesized
+   * - agc-r17
+     - ``pipit_agc``
+     - 12
+     - agc-r16's ECO database through the clock-pin stage (commit ``71c6fcc``): ``u_detect/in_strobe`` moved to a leaf nearer the mean arrival, its two clock nets routed again; in the stage's detailed route when this row was written
+     - not read when this row was written
      - not read
+     - not read when this row was written
+     - two nets routed again globally, not read
+     - 100 after the first pass of the stage's route, which was still running
+     - not read
+     - 36,680 synthesized
 
 The top's utilization counts the partition by its cells and macros. The
 worst top path of agc-2 starts at ``scan_en``, which the flow times from the

@@ -11,160 +11,150 @@ compressor. It is built in SystemVerilog for ASAP7 at 1.0625 GHz, as a top
 (`pipit_agc`) around a hardened FFT partition (`pipit_fft`), with 22 SRAM
 macros.
 
-![routed top](doc/images/pipit_agc_1_2_routed.png)
+![routed top](doc/images/pipit_agc_r16_routed.png)
 
-The routed top of clean run agc-1.2, of the RTL before its repair (west
-band, FFT partition, east band with the accumulator, history and exponent
-macros), drawn from its final DEF by `flow/scripts/picture.py` at 600 x 300
-pixels (the fill hides the wires).
+The routed top of run agc-r16, of the repaired RTL (west band, FFT
+partition, east band with the accumulator, history and exponent macros),
+drawn from its final DEF by `flow/scripts/picture.py` at 600 x 300 pixels
+(the fill hides the wires).
 
 ## Status
 
-The RTL was repaired after freeze, so the repaired design is not signed
-off yet. The last sign-off is that of the RTL before the repair, the clean
-run of commit `74de79d` below, and the targets table gives its figures.
+The design is not signed off. The RTL was repaired after freeze (commit
+`5eb293a`), and one `make signoff NUM_CORES=8` of commit `8070351` built
+the repaired design to GDS and hand-off views and ran sign-off and the
+project's own checks at both levels (section below). The partition passed.
+The top failed two items, and the bus-plan check failed every bus.
 
 Closed at this commit:
 
-- RTL repair (commit `5eb293a`, record "RTL repair after freeze" in
-  `runs/`). A step lands on CP sample `min(LANDING, 127)` and never on a
-  strobe beat. An exponent table carries its own symbol's count for any
-  number of strobes, and no table is lost to tag wrap. A late
-  classification sets the blocker flags when it ends, however many strobes
-  came since. The interface specification states each rule.
+- RTL repair (record "RTL repair after freeze" in `runs/`). A step lands on
+  CP sample `min(LANDING, 127)` and never on a strobe beat. An exponent
+  table carries its own symbol's count for any number of strobes, and no
+  table is lost to tag wrap. A late classification sets the blocker flags
+  when it ends, however many strobes came since. The interface
+  specification states each rule.
 - Cases `short_cp_landing`, `strobe_burst_17` and `late_blockers` fail on
   the RTL before the repair and pass after it. `zero_cp` reaches the power
   unit's `busy` mutant, which is no longer waived. `held_blockers` makes
-  the detectors hold two results at once and catches survivor 104 of the
+  the detectors hold two results at once and catches mutant 104 of the
   seed 2 draw. The model follows the new landing rule.
-- On the repaired RTL, `signoff run --only design,bench,coverage,mutants`
-  passes (folder `mut_main` of this landing's session): all twelve runs,
-  line and branch coverage, and 27 of 30 and 18 of 20 mutants caught at the
-  release seed. The seed 2 draw and the runs' time are in
-  `doc/verification.rst`. The twelve runs took 56 s on the loaded machine
-  against the bench's budget of 40 s. That is a miss, and it slows
-  gatesim and mutants.
-- The interface specification, specification and integration notes were
-  corrected and completed (reset windows, bounds of the ring handshakes,
-  stopping `ring_clk`, exponent latency at slower beat rates). The
-  integration notes' figures are those of the handed-off database of
-  commit `74de79d`.
-- The top's floorplan and scan-target check runs. Continuous integration
-  builds the top's floorplan, scan and power-grid stages and checks them
-  (settings and routing layers, macro orientation, the accumulator columns
-  of review row R7, pin edges, supply pins, scan flops), and a bad top must
-  fail it by name (`dout_*` on the north edge, a history macro turned R180,
-  an accumulator mirrored, routing up to M8). `make signoff` runs it on
-  both levels' final databases (`check-floorplan-final`).
+- The top's floorplan and scan-target check runs in continuous integration
+  on the top's power-grid database, with a bad top that must fail it by
+  name, and in `make signoff` on both final databases, where it passes.
 - The bus-plan check fails a bus whose routed length off its planned layers
   exceeds what its pins need to reach them (each pin's via stack, from the
   kit's pitches and minimum areas: 0.2 um at most a pin), wherever the bus
-  lies. A bad case moves one net of `exponent_table`, a bus within the east
-  band, off M4 and M5, and the check must name it.
+  lies, and a bad case must fail it.
+- Bit 23 of a gain command is constant 0 since the repair (the landing
+  sample is at most 127). The top's configuration lists it, with that
+  reason, beside bits 31 to 24, and `signoff run --only structure` passes
+  on agc-r16's final database with it.
+- Commit `71c6fcc` adds the top's clock-pin stage between its ECO and final
+  stages. It moves a port register whose clock arrival lies more than 40 ps
+  from the mean onto an earlier or later leaf of its own tree, routes the
+  two clock nets again and times the result.
 
 Open:
 
-- Layout and sign-off of the repaired design. The partition's sources did
-  not change: trial fft-r9 rebuilt it on this machine from an empty build
-  folder with fft-1.2's figures. Trial agc-r16, the repaired top around it,
-  was in detailed routing at this commit, after a global route with no
-  overflow, setup +0.1 ps and hold +3.9 ps on its estimates and 4,783 hold
-  buffers at the clock-tree stage. It goes on into `make signoff` of
-  commit `7dcb7b0` in a clean clone on the same build folder. Its verdicts are not
-  in this commit. The first attempt, agc-r15, failed twice at the
-  clock-tree stage on a far repeater sized into its row's end cap. Commit `e720df6` mends
-  the stage.
-- The bus plan, a miss listed in `signoff/pending`. With the stricter
-  check, every one of the 18 planned buses fails on a globally routed top
-  of commit `07fc449`, for example `exponent_table` with 867 um of 1,369 um
-  off M4 and M5 against 14 um of pin access. The flow holds only the nets
-  across the partition to their layers (lanes with straight guides) and
-  leaves the layers of every other bus net, and of the crossing nets'
-  segments within a band, to the router. The repaired top's own figures
-  come with its sign-off run.
-- Until that run, every layout figure below belongs to the RTL before the
-  repair. Margins were thin there, with hold +4.4 ps at FF and setup
-  +14.0 ps at SS, and the repaired top is a new layout.
-- The seed 2 mutant draw of the repaired RTL caught 25 of 30 against its
-  bar of 26 before `held_blockers` was added, and has not been run again
-  with it (`doc/verification.rst`, section Mutant results).
+- Port-register skew at the top, listed in `signoff/pending`: 48.6 ps
+  against 47.05 ps at FF, at `u_detect/in_strobe` (agc-r16). On agc-r16's
+  ECO database the clock-pin stage moves that register to a leaf that its
+  own arrivals put +2.1 ps from the mean. Run agc-r17, `make signoff` of
+  commit `71c6fcc` on the same build folder, was in that stage's detailed
+  route at this commit, so its verdicts are not here.
+- The bus plan, a miss listed in `signoff/pending`. On agc-r16's detailed
+  routes the nine stations pass and every one of the 18 buses fails, for
+  example `exponent_table` with 571 um of 1,314 um off M4 and M5 against
+  17 um of pin access. The flow holds only the nets across the partition
+  to their layers and leaves the layers of every other bus net to the
+  router. A trial flow change that moves each bus net's global-route
+  guides onto its planned layers cut the length off those layers from
+  36,301 um to 141 um at global route, with no overflow. It left 16 hold
+  endpoints at up to -9.2 ps on the estimates and crowds M7 where the
+  samples bus turns into the west station, and it has not been routed in
+  detail, so it is not in the flow.
+- The seed 2 mutant draw catches 25 of 30 against its bar of 26, with 20
+  of 20 in control logic (`doc/verification.rst`, section Mutant results).
+  Its five survivors are judged out of reach there, and no test catches
+  them.
+- The bench's twelve runs took 55 s in the top's sign-off against their
+  budget of 40 s, which slows gatesim and mutants.
+- Continuous integration took 1,817 s on commit `71c6fcc`, above its aim of
+  20 minutes.
 
-Continuous integration (`.ci/run` on a fresh clone with an empty HOME)
-passed on commit `dccccc1` in 2,018 s on a machine loaded by the layout
-run, above its aim of 20 minutes, with the top's floorplan check and its bad
-case. Commit `7dcb7b0` adds the `held_blockers` case after it; its bench
-passed on the RTL (16 of 16), and CI has not run on it.
+## Sign-off of commit 8070351 (fft-r9 and agc-r16)
 
-## Last sign-off: clean run of commit 74de79d (fft-1.2 and agc-1.2)
+One `make signoff NUM_CORES=8` of commit `8070351` ran in a fresh clone
+with an empty HOME, from 03:14 to 06:46 UTC on 2026-12-30, on the build
+folder in which fft-r9 and agc-r16 had been built from an empty one, with
+every stage redone whose inputs had changed (record "RTL repair after
+freeze" in `runs/`). Make ended with status 2:
 
-One `make signoff NUM_CORES=8` of commit `74de79d` ran in a fresh clone
-with an empty HOME and an empty build folder, 03:18 to 07:28 UTC on
-2026-12-28 (record "Clean run of commit 74de79d" in `runs/release.rst`).
-Make ended with status 0:
-
-- `pipit_fft` (fft-1.2): SIGNOFF PASS, 26 checks passed.
-- `pipit_agc` (agc-1.2): SIGNOFF PASS, 28 checks passed.
+- `pipit_fft` (fft-r9): SIGNOFF PASS, 26 checks passed.
+- `pipit_agc` (agc-r16): SIGNOFF FAIL, 26 checks passed, `structure`
+  (constant output `gcmd_data[23]` not listed) and `clocks` (port-register
+  skew at FF) failed.
 - In both, `lock` had no lock to compare beside the clean clone and was
-  not applicable; in the project's checkout the same limit files pass it
-  at both levels (`signoff run --only lock`). `record` is not applicable
-  in a run with `--record`, which wrote the figures to `runs/signoff.csv`.
-- Project checks, all pass: scan shift through all 25 chains, four-state
-  simulation of the RTL and both final netlists, SLVT share (26.3%),
-  utilization (55.3%), flat timing (setup +14.0 ps at SS, hold +4.4 ps at
-  FF, both modes) and the bus plan. The top's floorplan check and the bus
-  plan's layer test away from the partition did not exist then.
+  not applicable; in the project's checkout the limit files pass it.
+  `record` is not applicable in a run with `--record`, which wrote the
+  figures to `runs/signoff.csv`.
+- Project checks: scan shift through all 25 chains, four-state simulation
+  of the RTL and both final netlists, SLVT share (27.1%), utilization
+  (55.3%), flat timing and the floorplan check of both final databases
+  pass. The bus-plan check fails (18 problems).
 - Hand-off views of both levels were built in the run (`make handoff`).
 
-Release 1.0 (commit `d47a7f7`, `doc/release.rst`) and the clean run of
-commit `7b6d7e1` came before it, with the flow changes between them
-recorded in `runs/release.rst`, "Partition routing" and "Top clock tree and
-routing".
+The last sign-off of the RTL before its repair, the clean run of commit
+`74de79d` (fft-1.2 and agc-1.2, SIGNOFF PASS at both levels), is recorded
+in `runs/release.rst`, with release 1.0 (commit `d47a7f7`,
+`doc/release.rst`) before it.
 
 ## Targets and results
 
-Every figure is from the clean run of commit `74de79d` (fft-1.2 and
-agc-1.2), of the RTL before its repair, unless the row names another run.
+Every figure is from the sign-off run of commit `8070351` (partition fft-r9,
+top agc-r16), unless the row names another run.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | partition +55.9 ps; top +14.0 ps in func, +737.8 ps in shift | met |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | partition +55.9 ps; top +28.2 ps in func, +537.6 ps in shift | met |
 | Ring clock | 10 ns | met in both modes with the core clock's figures | met |
-| Hold at FF, TT and SS | 0 ps | partition +7.3, +13.8, +14.8 ps; top +4.4, +9.6, +5.5 ps | met |
+| Hold at FF, TT and SS | 0 ps | partition +7.3, +13.8, +14.8 ps; top +3.4, +7.6, +12.7 ps | met |
 | Gain command after its beat | 5 cycles | 5 (workload, RTL and both final netlists) | met |
 | Beat in to beat out | 14 cycles | 10 (workload, RTL and both final netlists) | met |
 | Exponent table after the symbol's last sample | 12,000 cycles at 122.88 Msps | 9,464 (workload, RTL and both final netlists); at slower beat rates see the interface specification, Exponent port | met |
 | Throughput | 122.88 Msps | 122.88 (workload) | met |
 | Outline, 2:1 at 56% utilization | 56% within 1 point, die at most 52,812.5 um2 | 325 x 162.5 um (52,812.5 um2); 55.3% of the core | met (own check) |
-| Signals on M1 to M7, M8 and M9 for power | | no routing violation at either level | met |
-| Static IR drop per rail | 3% (2% top, 1% partition) | worst rail: partition 0.44%, top 1.28% | met |
-| Signal slew | 320 ps | no pin over the limit at either level (release run: 29 pins at the top, up to 380 ps) | met |
-| Clock-pin slew at TT | 60 ps | partition 39.5 ps; top 34.1 ps | met |
-| Port-register skew | 47.1 ps | partition 23.3 ps; top 42.3 ps | met |
-| SLVT share of cells | 35% | 26.3% of both levels (top 24.4%) | met (own check) |
-| Bus plan and its check | pass | stations pass, and no bus crosses the partition off its layers; the check then judged a bus's layers only over the partition | met (own check, weaker than planned) |
-| Flat timing across the hierarchy | pass | both levels' parasitics joined at the partition's pins: setup +14.0 ps at SS in func, +737.8 ps in shift; hold +4.4 ps at FF in both modes | met (own check) |
-| Hand-off views | built | both levels: GDS, LEF, Liberty of each mode at SS, TT and FF, SDC of each mode, netlist, SPEF (one extraction corner serves all three) and the model against the netlist at SS (largest difference +396.6 ps at `rst_n` setup on the top, +25.2 ps on the partition) | met |
-| SIGNOFF PASS at every level | | partition PASS (26 checks); top PASS (28 checks) | met |
+| Signals on M1 to M7, M8 and M9 for power | | no routing violation at either level, no signal net above M7 | met |
+| Static IR drop per rail | 3% (2% top, 1% partition) | partition VDD 0.44%, VSS 0.36%; top VDD 1.07%, VSS 1.28% | met |
+| Signal slew | 320 ps | no pin over the limit at either level | met |
+| Clock-pin slew at TT | 60 ps | partition 39.5 ps; top 42.7 ps | met |
+| Port-register skew | 47.05 ps | partition 23.3 ps; top 42.5 ps at SS, 45.3 ps at TT, 48.6 ps at FF | missed at the top (listed in `signoff/pending`) |
+| SLVT share of cells | 35% | 27.1% of both levels (top 25.8%) | met (own check) |
+| Bus plan and its check | pass | the nine stations pass; all 18 buses fail, each with more of its routed length off its planned layers than its pins need | missed (own check, listed in `signoff/pending`) |
+| Flat timing across the hierarchy | pass | both levels' parasitics joined at the partition's pins: setup +28.2 ps at SS in func, +537.6 ps in shift; hold +3.4 ps at FF in both modes | met (own check) |
+| Hand-off views | built | both levels: GDS, LEF, Liberty of each mode at SS, TT and FF, SDC of each mode, netlist, SPEF (one extraction corner serves all three) and the model against the netlist at SS (largest difference +402.0 ps at `rst_n` setup on the top, +25.2 ps on the partition) | met |
+| SIGNOFF PASS at every level | | partition PASS (26 checks); top FAIL (26 of 28 checks passed) | missed at the top |
 
 ![routed partition](doc/images/pipit_fft_r8b_routed.png)
 
-The routed partition fft-1.2, whose final DEF is fft-1.1's and trial
-fft-r8b's (the SRAM banks of stages 1 to 3 in the north half, the
+The routed partition of trial fft-r8b, whose sign-off figures runs fft-1.2
+and fft-r9 repeat (the SRAM banks of stages 1 to 3 in the north half, the
 two-port column at the east edge, stage 4's SRAM in the south), drawn by
 `flow/scripts/picture.py` at 600 x 300 pixels (the fill hides the wires).
 
-In the clean run of `74de79d` the testbench passed all twelve runs on the
-RTL and on the final netlists of both levels from four starts each, and
-caught 27 of 30 mutants over all modules and 18 of 20 in control logic at
-the top, 29 of 30 and 16 of 20 in the partition, with 99.5% of lines and
-99.2% of branches covered at the top. The repaired RTL's figures, and both
-draws at seed 2, are in `doc/verification.rst` (section Mutant results).
-`r5_overrun` also drives exponents past the clamp at 15. Continuous
-integration (`.ci/run` on a fresh clone with an empty HOME) passed on
-commit `acbca80` in 1,344 s, on `6efbe9b` in 1,152 s, on `15cdde7` in
-1,022 s, on `7b65d20` (the flow of `5c33c7f`) in 1,080 s and on `59def18`
-(the records of the clean run of `74de79d`) in 1,206 s; after the
-repair, on `dccccc1` in 2,018 s.
+In the sign-off run of `8070351` the testbench passed all twelve runs on
+the RTL and on the final netlists of both levels from four starts each,
+and caught 27 of 30 mutants over all modules and 18 of 20 in control logic
+at the top, 29 of 30 and 16 of 20 in the partition, with 99.8% of lines
+and 99.7% of branches covered at the top. The seed 2 draws are in
+`doc/verification.rst` (section Mutant results). `r5_overrun` also drives exponents past the clamp at 15.
+Continuous integration (`.ci/run` on a fresh clone with an empty HOME)
+passed on commit `acbca80` in 1,344 s, on `6efbe9b` in 1,152 s, on
+`15cdde7` in 1,022 s, on `7b65d20` (the flow of `5c33c7f`) in 1,080 s and
+on `59def18` (the records of the clean run of `74de79d`) in 1,206 s; after
+the repair, on `dccccc1` in 2,018 s, on `8070351` in 1,945 s and on
+`71c6fcc` in 1,817 s.
 
 ## Design notes
 
