@@ -5,8 +5,8 @@ A radio unit with 32 receive paths carries four Pipit-AGC instances, each
 between the DDC of its eight antennas (west) and the low-PHY (east). This
 note gives what the chip integration needs beyond the interface
 specification. The database handed off is that of the repaired RTL: the
-top of run agc-r16 around the partition of run fft-r9, built with its
-hand-off views by ``make signoff`` of commit ``8070351`` ("RTL repair after
+top of run agc-r17 around the partition of run fft-r9, built with its
+hand-off views by ``make signoff`` of commit ``71c6fcc`` ("RTL repair after
 freeze", section "Sign-off of the repaired design"). Each figure below
 names the run that it comes from.
 
@@ -67,7 +67,7 @@ from the next and 0.5 um clear of the supply grid's M8 rows.
      - M5
      - anywhere on the edge
 
-The pin positions of the handed-off database (run agc-r16) are those of its
+The pin positions of the handed-off database (run agc-r17) are those of its
 LEF abstract (``pipit_agc.lef``). No run record lists them, so they are not
 repeated here.
 
@@ -123,15 +123,15 @@ Sign-off read these clock figures:
 
    * - Figure (ps)
      - Partition (fft-r9)
-     - Top (agc-r16)
+     - Top (agc-r17)
    * - worst slew at a register clock pin at TT
      - 39.5
      - 42.7
    * - port-register skew, largest of SS, TT and FF
      - 23.3
-     - 48.6 (at FF, over the limit of 47.05)
+     - 40.0
 
-The latency from the clock pins to the registers of run agc-r16 is not in
+The latency from the clock pins to the registers of run agc-r17 is not in
 its records. It is read by timing the hand-off netlist with its SPEF, for
 both levels together with the flat timing set-up of
 ``scripts/flat_timing.tcl``, which joins the two levels' parasitics at the
@@ -157,8 +157,8 @@ The hand-off constraints (``build/pipit_agc/handoff/pipit_agc_func.sdc`` and
 refers to the clock pin of the register nearest the mean arrival
 (``-reference_pin``). The top's sign-off takes that mean over the top's
 registers, with the partition as a timing model, and flat timing takes it
-over the registers of both levels. Flat timing of run agc-r16 with fft-r9
-passes, with setup +28.2 ps at SS in ``func`` and +537.6 ps in ``shift``,
+over the registers of both levels. Flat timing of run agc-r17 with fft-r9
+passes, with setup +28.5 ps at SS in ``func`` and +537.6 ps in ``shift``,
 and hold +3.4 ps at FF in both modes.
 
 Resets and power-up
@@ -196,7 +196,7 @@ length inverts its data.
      - ``ring_clk``
      - the ring's registers
 
-The scan shift simulation of run agc-r16 counted 644 or 645 flip-flops in
+The scan shift simulation of run agc-r17 counted 644 or 645 flip-flops in
 each of chains 0 to 7, 515 or 516 in each of the partition's chains 8 to
 15, and 520 in chain 16.
 
@@ -219,7 +219,7 @@ each of chains 0 to 7, 515 or 516 in each of the partition's chains 8 to
 In ``shift`` the clock gates pass the clock, both resets come from their
 pins, and the chains shift. The scan shift simulation of the project
 (``make check-scan-shift``) flushed all 17 chains of the top and the
-partition's 8 on the final netlists of runs agc-r16 and fft-r9.
+partition's 8 on the final netlists of runs agc-r17 and fft-r9.
 
 Supplies and static drop
 ------------------------
@@ -233,7 +233,7 @@ their drops add. Sign-off measured, on the workload's power:
 
    * - Rail
      - Partition (fft-r9)
-     - Top (agc-r16)
+     - Top (agc-r17)
      - Block
      - Left of 3% for the chip grid
    * - VDD
@@ -256,7 +256,7 @@ Buses at the pins
 
 The bus plan (Pipit-AGC bus plan, which goes with the hand-off as it
 stands) covers every bus longer than a quarter of the long side. On the
-routes of run agc-r16 its stations pass and every bus fails its check,
+routes of run agc-r17 its stations pass and every bus fails its check,
 because the flow holds only the nets across the partition to their layers
 and leaves the rest to the router. Three of its buses reach the
 pins: ``ring_entry`` from ``ring_in_valid`` and ``ring_in_data`` to the ring
@@ -272,7 +272,7 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels from their routed
 databases into ``build/LEVEL/handoff`` (``make signoff`` runs it, and the
-run of ``8070351`` built those of runs fft-r9 and agc-r16). The
+run of ``71c6fcc`` built those of runs fft-r9 and agc-r17). The
 partition ``pipit_fft`` is hardened inside the block and is handed off only
 as part of it; its views are there for a flat analysis of both levels.
 
@@ -311,8 +311,8 @@ Model against netlist
 netlist with its SPEF at SS in ``func``, with the same clocks, loads and
 exceptions between ports and every port delay at 0, so that a port's slack
 differs between the two by the difference of the arc behind it. On the
-views of run agc-r16 the comparison timed 1,414 checks on the top, with the
-largest difference (+402.0 ps) at ``rst_n`` setup, and 190 on the partition
+views of run agc-r17 the comparison timed 1,414 checks on the top, with the
+largest difference (+402.4 ps) at ``rst_n`` setup, and 190 on the partition
 (fft-r9), with the largest (+25.2 ps) at ``scan_in[1]`` hold. The
 figures of the other ports are in the hand-off's comparison report
 (``model_compare.rpt``) and are not repeated here.
@@ -344,6 +344,6 @@ Known limits
   configuration crossing is not used.
 - Sign-off's clock slew check reads the clock pins of registers only, not
   the inputs of clock buffers and clock gates. Those were not read on runs
-  fft-r9 and agc-r16.
+  fft-r9 and agc-r17.
 - The ring exit and the next instance's ring entry do not line up (see
   Four instances in a row).

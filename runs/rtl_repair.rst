@@ -132,6 +132,53 @@ allows for.
 
 Run agc-r17 is that stage on agc-r16's ECO database, in ``make signoff``
 of commit ``71c6fcc`` in a clean clone on a copy of the same build folder,
-started at 06:31 UTC. Its detailed route of the two clock nets takes the
-whole top through its passes: the first found 100 violations and the second
-was at 88 when this record was written, so its sign-off is not in it.
+started at 06:31 UTC. Every earlier stage kept its inputs and was not run
+again, nor was the partition's sign-off. The stage's detailed route went
+through the whole top in 4 passes (100, 85, 85 and 0 violations, 58
+minutes). Its own timing on the new routes:
+
+.. code-block:: text
+
+   clock_pins: routing violations 0
+   clock_pins: largest offset from the mean, after (ps) +35.8 at u_detect/in_data\[10\]$_DFF_P_
+   clock_pins: worst setup at SS, after (ps) 28.5
+   clock_pins: worst hold at FF, after (ps) 3.4
+
+The top then passed sign-off:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   PASS  clocks       16 of 16 items passed
+   SIGNOFF PASS pipit_agc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - agc-r16 (``8070351``)
+     - agc-r17 (``71c6fcc``)
+   * - setup at SS, ``func`` (ps)
+     - +28.2
+     - +28.5
+   * - hold at FF, TT, SS (ps)
+     - +3.4, +7.6, +12.7
+     - +3.4, +6.3, +11.1
+   * - port-register skew at SS, TT, FF (ps)
+     - 42.5, 45.3, 48.6
+     - 33.3, 36.8, 40.0
+   * - largest model difference (ps)
+     - +402.0 at ``rst_n`` setup
+     - +402.4 at ``rst_n`` setup
+   * - verdict of the top
+     - FAIL (``structure``, ``clocks``)
+     - PASS
+
+The largest skew at FF is now at ``u_detect/in_data[10]`` (40.0 ps).
+The project checks of the same run pass, except the bus plan: scan shift
+through 8 and 17 chains, four-state on the RTL and both final netlists (0
+unknown of 2,436 control samples), SLVT 27.1%, utilization 55.3%, flat
+timing (setup +28.5 ps at SS in ``func``, +537.6 ps in ``shift``, hold +3.4
+ps at FF in both) and the floorplan check of both final databases. The
+bus-plan check fails all 18 buses (``signoff/pending``), with the figures of
+agc-r16 to within 0.3 um.

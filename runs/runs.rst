@@ -549,12 +549,12 @@ inputs in brackets.
    * - agc-r17
      - ``pipit_agc``
      - 12
-     - agc-r16's ECO database through the clock-pin stage (commit ``71c6fcc``): ``u_detect/in_strobe`` moved to a leaf nearer the mean arrival, its two clock nets routed again; in the stage's detailed route when this row was written
-     - not read when this row was written
-     - not read
-     - not read when this row was written
+     - agc-r16's ECO database through the clock-pin stage (commit ``71c6fcc``): ``u_detect/in_strobe`` moved to a leaf nearer the mean arrival and its two clock nets routed again; GDS, hand-off views; SIGNOFF PASS, 28 checks passed, port-register skew 40.0 ps at FF
+     - +28.5 after the stage and at sign-off
+     - 0
+     - +3.4 at FF after the stage and at sign-off
      - two nets routed again globally, not read
-     - 100 after the first pass of the stage's route, which was still running
+     - 100 after the first pass of the stage's route, 0 after 4 passes
      - not read
      - 36,680 synthesized
 

@@ -13,18 +13,20 @@ macros.
 
 ![routed top](doc/images/pipit_agc_r16_routed.png)
 
-The routed top of run agc-r16, of the repaired RTL (west band, FFT
+The routed top of run agc-r17, of the repaired RTL (west band, FFT
 partition, east band with the accumulator, history and exponent macros),
 drawn from its final DEF by `flow/scripts/picture.py` at 600 x 300 pixels
-(the fill hides the wires).
+(the fill hides the wires). The picture of agc-r16, from which agc-r17
+differs in two clock nets, is the same.
 
 ## Status
 
-The design is not signed off. The RTL was repaired after freeze (commit
-`5eb293a`), and one `make signoff NUM_CORES=8` of commit `8070351` built
-the repaired design to GDS and hand-off views and ran sign-off and the
-project's own checks at both levels (section below). The partition passed.
-The top failed two items, and the bus-plan check failed every bus.
+The repaired design passes sign-off at both levels, but it is not done: the
+bus-plan check fails every bus. The RTL was repaired after freeze (commit
+`5eb293a`). One `make signoff NUM_CORES=8` of commit `8070351` built it to
+GDS and hand-off views; there the partition passed and the top failed two
+items. Commit `71c6fcc` mends both, and its `make signoff` gives SIGNOFF
+PASS at both levels (section below).
 
 Closed at this commit:
 
@@ -48,78 +50,78 @@ Closed at this commit:
   lies, and a bad case must fail it.
 - Bit 23 of a gain command is constant 0 since the repair (the landing
   sample is at most 127). The top's configuration lists it, with that
-  reason, beside bits 31 to 24, and `signoff run --only structure` passes
-  on agc-r16's final database with it.
-- Commit `71c6fcc` adds the top's clock-pin stage between its ECO and final
-  stages. It moves a port register whose clock arrival lies more than 40 ps
-  from the mean onto an earlier or later leaf of its own tree, routes the
-  two clock nets again and times the result.
+  reason, beside bits 31 to 24.
+- Port-register skew at the top. On agc-r16 `u_detect/in_strobe` sat on a
+  late leaf, 48.6 ps from the mean at FF against 47.05 ps. The top's
+  clock-pin stage (commit `71c6fcc`, between the ECO and final stages)
+  moves a port register whose clock arrival lies more than 40 ps from the
+  mean onto another leaf of its own tree, routes the two clock nets again
+  and times the result. On agc-r17 it moved that register, and sign-off
+  reads at most 33.3, 36.8 and 40.0 ps at SS, TT and FF.
 
 Open:
 
-- Port-register skew at the top, listed in `signoff/pending`: 48.6 ps
-  against 47.05 ps at FF, at `u_detect/in_strobe` (agc-r16). On agc-r16's
-  ECO database the clock-pin stage moves that register to a leaf that its
-  own arrivals put +2.1 ps from the mean. Run agc-r17, `make signoff` of
-  commit `71c6fcc` on the same build folder, was in that stage's detailed
-  route at this commit, so its verdicts are not here.
-- The bus plan, a miss listed in `signoff/pending`. On agc-r16's detailed
-  routes the nine stations pass and every one of the 18 buses fails, for
-  example `exponent_table` with 571 um of 1,314 um off M4 and M5 against
-  17 um of pin access. The flow holds only the nets across the partition
-  to their layers and leaves the layers of every other bus net to the
-  router. A trial flow change that moves each bus net's global-route
-  guides onto its planned layers cut the length off those layers from
-  36,301 um to 141 um at global route, with no overflow. It left 16 hold
-  endpoints at up to -9.2 ps on the estimates and crowds M7 where the
-  samples bus turns into the west station, and it has not been routed in
-  detail, so it is not in the flow.
+- The bus plan, a miss listed in `signoff/pending`. On the detailed routes
+  of agc-r16 and agc-r17 the nine stations pass and every one of the 18
+  buses fails, for example `exponent_table` with 571 um of 1,314 um off M4
+  and M5 against 17 um of pin access. The flow holds only the nets across
+  the partition to their layers and leaves the layers of every other bus
+  net to the router. A trial flow change that moves each bus net's
+  global-route guides onto its planned layers cut the length off those
+  layers from 36,301 um to 141 um at global route, with no overflow. It
+  left 16 hold endpoints at up to -9.2 ps on the estimates and crowds M7
+  where the samples bus turns into the west station, and it has not been
+  routed in detail, so it is not in the flow.
 - The seed 2 mutant draw catches 25 of 30 against its bar of 26, with 20
   of 20 in control logic (`doc/verification.rst`, section Mutant results).
   Its five survivors are judged out of reach there, and no test catches
   them.
-- The bench's twelve runs took 55 s in the top's sign-off against their
-  budget of 40 s, which slows gatesim and mutants.
-- Continuous integration took 1,817 s on commit `71c6fcc`, above its aim of
-  20 minutes.
+- The bench's twelve runs take about 55 s in the top's sign-off against
+  their budget of 40 s, which slows gatesim and mutants.
+- Continuous integration takes about 28 minutes (1,664 s on commit
+  `51aede2`), above its aim of 20 minutes.
 
-## Sign-off of commit 8070351 (fft-r9 and agc-r16)
+## Sign-off of commit 71c6fcc (fft-r9 and agc-r17)
 
-One `make signoff NUM_CORES=8` of commit `8070351` ran in a fresh clone
-with an empty HOME, from 03:14 to 06:46 UTC on 2026-12-30, on the build
-folder in which fft-r9 and agc-r16 had been built from an empty one, with
-every stage redone whose inputs had changed (record "RTL repair after
-freeze" in `runs/`). Make ended with status 2:
+One `make signoff NUM_CORES=8` of commit `71c6fcc` ran in a fresh clone
+with an empty HOME, from 06:31 UTC on 2026-12-30, on a copy of the build
+folder of the sign-off run of `8070351`, in which fft-r9 and agc-r16 had
+been built from an empty folder. Every stage whose inputs had not changed
+was kept: the top ran again from its new clock-pin stage (run agc-r17), and
+the partition's sign-off verdict of the earlier run stood (record "RTL
+repair after freeze" in `runs/`).
 
-- `pipit_fft` (fft-r9): SIGNOFF PASS, 26 checks passed.
-- `pipit_agc` (agc-r16): SIGNOFF FAIL, 26 checks passed, `structure`
-  (constant output `gcmd_data[23]` not listed) and `clocks` (port-register
-  skew at FF) failed.
+- `pipit_fft` (fft-r9): SIGNOFF PASS, 26 checks passed (run of `8070351`,
+  whose partition inputs are the same).
+- `pipit_agc` (agc-r17): SIGNOFF PASS, 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record.
 - In both, `lock` had no lock to compare beside the clean clone and was
   not applicable; in the project's checkout the limit files pass it.
   `record` is not applicable in a run with `--record`, which wrote the
   figures to `runs/signoff.csv`.
-- Project checks: scan shift through all 25 chains, four-state simulation
-  of the RTL and both final netlists, SLVT share (27.1%), utilization
-  (55.3%), flat timing and the floorplan check of both final databases
-  pass. The bus-plan check fails (18 problems).
-- Hand-off views of both levels were built in the run (`make handoff`).
+- Project checks: scan shift through all 25 chains (8 + 17), four-state on
+  the RTL and both final netlists (0 unknown of 2,436 control samples), SLVT
+  27.1%, utilization 55.3%, flat timing, and the floorplan and scan-target
+  check on both final databases pass. The bus-plan check fails all 18 buses
+  (a listed miss), so `make signoff` ended with status 2.
+- Hand-off views of both levels were built (`make handoff`).
 
-The last sign-off of the RTL before its repair, the clean run of commit
-`74de79d` (fft-1.2 and agc-1.2, SIGNOFF PASS at both levels), is recorded
-in `runs/release.rst`, with release 1.0 (commit `d47a7f7`,
-`doc/release.rst`) before it.
+The first run of the repaired design, of commit `8070351`, failed the top
+on the constant gain command bit and on port-register skew; its figures are
+in the same record. The last sign-off of the RTL before its repair, the
+clean run of commit `74de79d` (fft-1.2 and agc-1.2, SIGNOFF PASS at both
+levels), is recorded in `runs/release.rst`, with release 1.0 (commit
+`d47a7f7`, `doc/release.rst`) before it.
 
 ## Targets and results
 
-Every figure is from the sign-off run of commit `8070351` (partition fft-r9,
-top agc-r16), unless the row names another run.
+Every figure is from the sign-off run of commit `71c6fcc` (partition fft-r9,
+top agc-r17), unless the row names another run.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | partition +55.9 ps; top +28.2 ps in func, +537.6 ps in shift | met |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | partition +55.9 ps; top +28.5 ps in func, +537.6 ps in shift | met |
 | Ring clock | 10 ns | met in both modes with the core clock's figures | met |
-| Hold at FF, TT and SS | 0 ps | partition +7.3, +13.8, +14.8 ps; top +3.4, +7.6, +12.7 ps | met |
+| Hold at FF, TT and SS | 0 ps | partition +7.3, +13.8, +14.8 ps; top +3.4, +6.3, +11.1 ps | met |
 | Gain command after its beat | 5 cycles | 5 (workload, RTL and both final netlists) | met |
 | Beat in to beat out | 14 cycles | 10 (workload, RTL and both final netlists) | met |
 | Exponent table after the symbol's last sample | 12,000 cycles at 122.88 Msps | 9,464 (workload, RTL and both final netlists); at slower beat rates see the interface specification, Exponent port | met |
@@ -129,12 +131,12 @@ top agc-r16), unless the row names another run.
 | Static IR drop per rail | 3% (2% top, 1% partition) | partition VDD 0.44%, VSS 0.36%; top VDD 1.07%, VSS 1.28% | met |
 | Signal slew | 320 ps | no pin over the limit at either level | met |
 | Clock-pin slew at TT | 60 ps | partition 39.5 ps; top 42.7 ps | met |
-| Port-register skew | 47.05 ps | partition 23.3 ps; top 42.5 ps at SS, 45.3 ps at TT, 48.6 ps at FF | missed at the top (listed in `signoff/pending`) |
-| SLVT share of cells | 35% | 27.1% of both levels (top 25.8%) | met (own check) |
+| Port-register skew | 47.05 ps | partition 23.3 ps; top 33.3 ps at SS, 36.8 ps at TT, 40.0 ps at FF (agc-r16: 48.6 ps at FF) | met |
+| SLVT share of cells | 35% | 27.1% of both levels' cells | met (own check) |
 | Bus plan and its check | pass | the nine stations pass; all 18 buses fail, each with more of its routed length off its planned layers than its pins need | missed (own check, listed in `signoff/pending`) |
-| Flat timing across the hierarchy | pass | both levels' parasitics joined at the partition's pins: setup +28.2 ps at SS in func, +537.6 ps in shift; hold +3.4 ps at FF in both modes | met (own check) |
-| Hand-off views | built | both levels: GDS, LEF, Liberty of each mode at SS, TT and FF, SDC of each mode, netlist, SPEF (one extraction corner serves all three) and the model against the netlist at SS (largest difference +402.0 ps at `rst_n` setup on the top, +25.2 ps on the partition) | met |
-| SIGNOFF PASS at every level | | partition PASS (26 checks); top FAIL (26 of 28 checks passed) | missed at the top |
+| Flat timing across the hierarchy | pass | both levels' parasitics joined at the partition's pins: setup +28.5 ps at SS in func, +537.6 ps in shift; hold +3.4 ps at FF in both modes | met (own check) |
+| Hand-off views | built | both levels: GDS, LEF, Liberty of each mode at SS, TT and FF, SDC of each mode, netlist, SPEF (one extraction corner serves all three) and the model against the netlist at SS (largest difference +402.4 ps at `rst_n` setup on the top, +25.2 ps on the partition) | met |
+| SIGNOFF PASS at every level | | partition PASS (26 checks); top PASS (28 checks) | met |
 
 ![routed partition](doc/images/pipit_fft_r8b_routed.png)
 
@@ -143,18 +145,18 @@ and fft-r9 repeat (the SRAM banks of stages 1 to 3 in the north half, the
 two-port column at the east edge, stage 4's SRAM in the south), drawn by
 `flow/scripts/picture.py` at 600 x 300 pixels (the fill hides the wires).
 
-In the sign-off run of `8070351` the testbench passed all twelve runs on
-the RTL and on the final netlists of both levels from four starts each,
-and caught 27 of 30 mutants over all modules and 18 of 20 in control logic
-at the top, 29 of 30 and 16 of 20 in the partition, with 99.8% of lines
-and 99.7% of branches covered at the top. The seed 2 draws are in
+In the sign-off run of `71c6fcc` the testbench passed all twelve runs on
+the RTL and on the final netlists of the top from four starts each, and
+caught 27 of 30 mutants over all modules and 18 of 20 in control logic at
+the top, with 99.8% of lines and 99.7% of branches covered; the partition's
+run of `8070351` caught 29 of 30 and 16 of 20. The seed 2 draws are in
 `doc/verification.rst` (section Mutant results). `r5_overrun` also drives exponents past the clamp at 15.
 Continuous integration (`.ci/run` on a fresh clone with an empty HOME)
 passed on commit `acbca80` in 1,344 s, on `6efbe9b` in 1,152 s, on
 `15cdde7` in 1,022 s, on `7b65d20` (the flow of `5c33c7f`) in 1,080 s and
 on `59def18` (the records of the clean run of `74de79d`) in 1,206 s; after
-the repair, on `dccccc1` in 2,018 s, on `8070351` in 1,945 s and on
-`71c6fcc` in 1,817 s.
+the repair, on `dccccc1` in 2,018 s, on `8070351` in 1,945 s, on `71c6fcc`
+in 1,817 s and on `51aede2` in 1,664 s.
 
 ## Design notes
 
