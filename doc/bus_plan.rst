@@ -553,6 +553,10 @@ Known limits
 - The router is given no layer pair. Only the partition's blockage keeps the
   crossings on M6 and M7 over it. In the bands the router may take any
   layer from M2 up, so a bus within a band, or the end of a crossing, can
-  run on M2 and M3, and the check then fails.
+  run on M2 and M3, and the check then fails. With every bus net's guides
+  moved onto its pair (trial agc-r18 in the top's routing record), the
+  routes kept 73 to 99% of each bus on its pair, but the detailed router
+  still took about 0.5 to 2 um a pin below the pair, more than the via
+  stack that the check allows, and every bus still failed.
 - In a station the inverters sort before the flops, so a flop can stand up
   to 35 um from its own inverter.

@@ -557,6 +557,17 @@ inputs in brackets.
      - 100 after the first pass of the stage's route, 0 after 4 passes
      - not read
      - 36,680 synthesized
+   * - agc-r18
+     - ``pipit_agc``
+     - 12
+     - trial: agc-r16's clock-tree database with every bus net's guides moved onto its planned pair (``runs/bus_layers_trial.patch``), routed in 8 passes, ECO stage with a whole-top route; stopped before the clock-pin stage; the bus-plan check still fails all 18 buses
+     - -0.1 at global route; -16.1 routed; -0.1 after the ECO stage
+     - 0.0001 after the ECO stage
+     - +4.7 at global route; -28.5 routed; +0.5 at FF after the ECO stage (164 hold buffers)
+     - 0
+     - 14,776 after the first pass, 0 after 8 passes; 0 after the ECO route (9 passes)
+     - not read
+     - 36,680 synthesized
 
 The top's utilization counts the partition by its cells and macros. The
 worst top path of agc-2 starts at ``scan_en``, which the flow times from the

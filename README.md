@@ -66,20 +66,23 @@ Open:
   buses fails, for example `exponent_table` with 571 um of 1,314 um off M4
   and M5 against 17 um of pin access. The flow holds only the nets across
   the partition to their layers and leaves the layers of every other bus
-  net to the router. A trial flow change that moves each bus net's
-  global-route guides onto its planned layers cut the length off those
-  layers from 36,301 um to 141 um at global route, with no overflow. It
-  left 16 hold endpoints at up to -9.2 ps on the estimates and crowds M7
-  where the samples bus turns into the west station, and it has not been
-  routed in detail, so it is not in the flow.
+  net to the router. Trial agc-r18 (record "Trial agc-r18: buses on their
+  layers, routed" in `runs/top_route.rst`, patch
+  `runs/bus_layers_trial.patch` against commit `fa37480`, outside the
+  build and CI) moved every bus net's global-route guides onto its pair and
+  routed the top through its ECO stage. Each bus then had 73 to 99% of its
+  length on its pair, and `exponent_table` 69 um off against 17 um, but all
+  18 buses still failed, mostly on the detailed router's pin access of
+  about 0.5 to 2 um a pin below the pair, and setup at SS fell to -0.1 ps
+  after the ECO stage (+28.2 ps on agc-r16). It is not in the flow.
 - The seed 2 mutant draw catches 25 of 30 against its bar of 26, with 20
   of 20 in control logic (`doc/verification.rst`, section Mutant results).
   Its five survivors are judged out of reach there, and no test catches
   them.
 - The bench's twelve runs take about 55 s in the top's sign-off against
   their budget of 40 s, which slows gatesim and mutants.
-- Continuous integration takes about 28 minutes (1,664 s on commit
-  `51aede2`), above its aim of 20 minutes.
+- Continuous integration takes about 28 minutes (1,761 s on commit
+  `fa37480`), above its aim of 20 minutes.
 
 ## Sign-off of commit 71c6fcc (fft-r9 and agc-r17)
 
@@ -156,7 +159,7 @@ passed on commit `acbca80` in 1,344 s, on `6efbe9b` in 1,152 s, on
 `15cdde7` in 1,022 s, on `7b65d20` (the flow of `5c33c7f`) in 1,080 s and
 on `59def18` (the records of the clean run of `74de79d`) in 1,206 s; after
 the repair, on `dccccc1` in 2,018 s, on `8070351` in 1,945 s, on `71c6fcc`
-in 1,817 s and on `51aede2` in 1,664 s.
+in 1,817 s, on `51aede2` in 1,664 s and on `fa37480` in 1,761 s.
 
 ## Design notes
 
