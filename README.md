@@ -26,7 +26,8 @@ bus-plan check fails every bus. The RTL was repaired after freeze (commit
 `5eb293a`). One `make signoff NUM_CORES=8` of commit `8070351` built it to
 GDS and hand-off views; there the partition passed and the top failed two
 items. Commit `71c6fcc` mends both, and its `make signoff` gives SIGNOFF
-PASS at both levels (section below).
+PASS at both levels (section below). The commits after `71c6fcc` change
+only documents and run records, so its figures stand for the head.
 
 Closed at this commit:
 
